@@ -205,11 +205,14 @@ arriving lane returns its credit when it leaves, as usual.
 Spill unit
 ----------
 
-Each slice's spill link ends in a receive buffer of four messages. A round-robin arbiter moves one
-message a cycle into the spill output register, starting after the slice it served last, when the
-register is empty or its word is taken on ``spl_ready`` in that cycle. The spill unit returns a
-credit early in the same way as the egress unit, for a message that arrives at an empty buffer while
-no other slice has one waiting and the output register will take it in the next cycle.
+Each slice's spill link ends in a receive buffer of four messages. A round-robin arbiter grants
+one message a cycle, starting after the slice it served last, and returns that slice's credit as it
+grants. The grant is registered, and in the next cycle it takes the message from its buffer and
+moves it into a three-place output stage, whose head drives ``spl_data``. A grant is given only
+while the stage can take the message even if ``spl_ready`` stays low, so ``spl_ready`` reaches only
+the stage's load enables. Splitting the grant and the wide select into two cycles keeps each of them
+within a cycle across the die, where the one-cycle arbiter of the first netlist missed placed timing
+by 232 ps. The spill link has no early credit.
 
 AHB unit and counters
 ---------------------
@@ -472,10 +475,10 @@ cycle. A loop of *n* cycles at a rate of *r* transfers a cycle needs *n* times *
      - 1 lane
      - 4 lanes (four fifths of the rate)
    * - spill link
-     - as the out link, with ``spill_valid`` and ``spill_credit``, and 5 cycles for an early credit
-     - 6 or 5
+     - as the out link, with ``spill_valid`` and ``spill_credit``, the credit loaded at the grant
+     - 6
      - 1 message
-     - 4 messages (two thirds or four fifths of the rate)
+     - 4 messages (two thirds of the rate)
    * - egress
      - engine's capture register, counter and flit register, then the receiver's turn
      - 3 plus the receiver's
@@ -495,9 +498,9 @@ credits keep a slice at full rate when nothing spills. The spill FIFO has the sa
 it never overflows. Eight places would cap a slice at 1.33 messages a cycle.
 
 The out link carries at most one lane a cycle and the spill link one message a cycle, but neither
-needs its full rate. Four places on a six-cycle loop give a slice two thirds of a lane a cycle, and
-the early credit, which shortens the loop to five cycles for a lane that finds its buffer empty,
-gives up to four fifths. On the sustained workload a window takes 32,009 / 7 = 4,573 cycles in the
+needs its full rate. Four places on a six-cycle loop give a slice two thirds of a lane a cycle. On
+the out link the early credit, which shortens the loop to five cycles for a lane that finds its
+buffer empty, gives up to four fifths. On the sustained workload a window takes 32,009 / 7 = 4,573 cycles in the
 model, and a slice emits 2,048 lanes for each window, 2,048 / 4,573 = 0.45 lanes a cycle on
 average. At two thirds of a lane a cycle the link lets them out in 3,072 cycles at most, within
 the 4,573 cycles of the next window. The model's shortest reuse of a freed slot is 1,398 cycles with
