@@ -90,3 +90,14 @@ if {$mode ne "shift"} {
   # No removal check on the synchronizer's asynchronous reset, for the same reason
   set_false_path -hold -from [get_ports rst_n]
 }
+
+# Test inputs in the flow's mode
+if {$mode eq "flow"} {
+  # scan_en and test_mode change only around shift, which runs on the 10 ns scan_clk, and
+  # test_mode is static within a test. The flow's single mode times them on clk, so their
+  # paths get the nine clk periods that fit in one shift cycle. Sign-off holds both by
+  # case analysis in func mode and times them on scan_clk in shift mode.
+  set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+  # Hold of the multicycle above stays at the launch edge
+  set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+}
