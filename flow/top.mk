@@ -7,8 +7,11 @@ TOP_COMMON := -i flow/top/load.tcl -i flow/top/settings.tcl -i $(TOP_PNR_SDC) -i
 TOP_RUN := bash scripts/openroad_stage.sh
 STAGE ?= scripts/stage.sh
 
-# The slice database that the abstract is written from, and the stages that make it
-# and the top's netlist
+# The slice views that the top is built on. With TOP_SLICE_VIEWS = final they are the
+# slice's hand-off views from its routed database. With early, an abstract is written
+# from TOP_SLICE_ODB (for instance the placed slice), so that the top can start before
+# the slice is routed, and TOP_SLICE_STAGE is the stage that makes that database.
+TOP_SLICE_VIEWS ?= final
 TOP_SLICE_ODB ?= build/sgm_slice/4_place.odb
 TOP_SLICE_STAGE ?= slice-place
 TOP_SYNTH_STAGE ?= top-synth
@@ -22,11 +25,20 @@ top_abstract_view = $(STAGE) $(TOP_BUILD)/.abstract_$(1).stamp -i scripts/slice_
   CLOCK_PORT=clk OUT_DIR=$(TOP_BUILD)/slice \
   $(TOP_RUN) $(TOP_BUILD)/logs/1_abstract_$(1).log scripts/slice_abstract.tcl
 
+ifeq ($(TOP_SLICE_VIEWS),final)
+top-abstract: slice-views
+	mkdir -p $(TOP_BUILD)/slice
+	cp build/sgm_slice/sgm_slice.lef $(TOP_BUILD)/slice/sgm_slice.lef
+	cp build/sgm_slice/sgm_slice_slow.lib $(TOP_BUILD)/slice/sgm_slice_SS.lib
+	cp build/sgm_slice/sgm_slice_typical.lib $(TOP_BUILD)/slice/sgm_slice_TT.lib
+	cp build/sgm_slice/sgm_slice_fast.lib $(TOP_BUILD)/slice/sgm_slice_FF.lib
+else
 top-abstract: $(TOP_SLICE_STAGE)
 	$(call top_abstract_view,lef,sgm_slice.lef)
 	$(call top_abstract_view,SS,sgm_slice_SS.lib)
 	$(call top_abstract_view,TT,sgm_slice_TT.lib)
 	$(call top_abstract_view,FF,sgm_slice_FF.lib)
+endif
 
 # Floorplan: outline, slices, rows, taps, channel blockages, scan flops
 top-floorplan: top-abstract $(TOP_SYNTH_STAGE)
@@ -52,3 +64,27 @@ top-timing: top-place
 	  -i $(TOP_BUILD)/4_place.odb -o $(TOP_BUILD)/logs/4_place_timing_func.log \
 	  -o $(TOP_BUILD)/logs/4_place_timing_shift.log -- bash -c \
 	  'for mode in func shift; do REPORT_MODE=$$mode $(TOP_RUN) $(TOP_BUILD)/logs/4_place_timing_$$mode.log flow/top/report_timing.tcl; done'
+
+# The slice layout that the top's GDS takes in
+TOP_SLICE_GDS ?= build/sgm_slice/6_final.gds
+
+.PHONY: top-cts top-route top-final
+
+# Clock tree, with setup and hold repair against it
+top-cts: top-place
+	$(STAGE) $(TOP_BUILD)/.cts.stamp -i flow/top/cts.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
+	  -i $(TOP_BUILD)/4_place.odb -o $(TOP_BUILD)/5_cts.odb -- \
+	  $(TOP_RUN) $(TOP_BUILD)/logs/5_cts.log flow/top/cts.tcl
+
+# Global route, repair on its wires, antennas, detailed route
+top-route: top-cts
+	$(STAGE) $(TOP_BUILD)/.route.stamp -i flow/top/route.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
+	  -i $(TOP_BUILD)/5_cts.odb -o $(TOP_BUILD)/5_1_grt.odb -o $(TOP_BUILD)/5_2_route.odb -- \
+	  $(TOP_RUN) $(TOP_BUILD)/logs/5_route.log flow/top/route.tcl
+
+# Fill, final database and GDS with the slices' layout
+top-final: top-route
+	$(STAGE) $(TOP_BUILD)/.final.stamp -i flow/top/finish.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
+	  -i $(TOP_BUILD)/5_2_route.odb -i $(TOP_SLICE_GDS) -o $(TOP_BUILD)/6_final.odb \
+	  -o $(TOP_BUILD)/6_final.gds -o $(TOP_BUILD)/6_final.v -- \
+	  env TOP_SLICE_GDS=$(TOP_SLICE_GDS) $(TOP_RUN) $(TOP_BUILD)/logs/6_final.log flow/top/finish.tcl

@@ -1,9 +1,9 @@
-include = "signoff/sgm_top.limits.toml"
+include = ["signoff/sgm_top.limits.toml", "signoff/sgm_top_power.toml"]
 design = "designs/sgm_top.json"
 patience = 8
 
 [files]
-synth = "build/sgm_top/1_synth.v"
+synth = "build/sgm_top_synth/1_synth.v"
 odb = "build/sgm_top/6_final.odb"
 gds = "build/sgm_top/6_final.gds"
 
@@ -40,3 +40,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset reaches only the two-stage reset synchronizer"
+
+# The bump sources are generated from the power grid by scripts/power_sources.tcl
+[[rebuilt]]
+committed = "signoff/sgm_top_power.toml"
+built = "build/sgm_top/power_sources.toml"

@@ -40,7 +40,7 @@ set cts(wire_layer) M6
 set cts(gate_cluster_size) 8
 set cts(gate_cluster_diameter) 30
 set cts(setup_margin) 0
-set cts(hold_margin) 6
+set cts(hold_margin) 15
 
 # Global routing
 set route(adjustment) {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.20}

@@ -1,18 +1,33 @@
-# Slow-corner views of the kit and of the slice, for every top stage
+# Views of the kit and of the slice, for every top stage
 set kit build/kit/asap7
 set build build/sgm_top
 set netlist build/sgm_top_synth/1_synth.v
 source flow/top/settings.tcl
 set_thread_count 4
 
-# Liberty: three flavours at SS, then the slice's own view
-source $kit/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_$release.lib*]
-  }
+# Liberty: three flavours at each corner that the stage names (SS alone unless it sets
+# flow_corners), then the slice's own view of that corner
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
 }
-read_liberty $build/slice/$floorplan(slice_master)_SS.lib
+set corner_process {slow SS typical TT fast FF}
+source $kit/liberty_suppressions.tcl
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set scope {}
+  if {[llength $flow_corners] > 1} {
+    set scope [list -corner $corner]
+  }
+  set process [dict get $corner_process $corner]
+  foreach vt {L R SL} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty {*}$scope [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$release.lib*]
+    }
+  }
+  read_liberty {*}$scope $build/slice/$floorplan(slice_master)_$process.lib
+}
 
 # Physical views, for a stage that starts from the netlist
 proc read_physical_views {} {

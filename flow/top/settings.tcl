@@ -56,3 +56,21 @@ set place(max_wire_length) 160
 # Legalization may move a cell by half a slice (in sites and rows), since repair can
 # put a buffer over the middle of one.
 set place(max_displacement) {1400 300}
+
+# Clock tree
+#
+# The slices' clock pins are sinks of their own, balanced against the top's
+# registers with the insertion delay that the slice's Liberty view gives.
+set cts(root_buffer) BUFx12f_ASAP7_75t_L
+set cts(buffers) {BUFx12f_ASAP7_75t_L}
+set cts(wire_layer) M6
+set cts(setup_margin) 0
+set cts(hold_margin) 15
+
+# Global routing
+set route(adjustment) {M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+set route(worst_slack_to_detail) -20
+
+# Fill
+set finish(fillers) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,75 @@
+# Top routing: global route and repair on its wires, antennas, then detailed route
+set flow_corners {slow fast}
+source flow/top/load.tcl
+source flow/slice/stage_report.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/sgm_top.sdc
+set_flow_settings
+set_wire_rc -clock -layer $cts(wire_layer)
+set_routing_layers -signal $routing(signal) -clock $routing(clock)
+file mkdir $build/reports
+
+# Global route
+#
+# The adjustments leave more room on M2 and M3, where the pins are reached, so that the
+# detailed router is not left with crowded lower layers. The global router stops on any
+# overflow that it cannot remove.
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route, before repair"
+
+# Repair on the global routes' parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement -max_displacement $place(max_displacement)
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# Antennas
+#
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing. Repair runs
+# only where it does find a violation.
+if {[check_antennas -report_file $build/reports/5_1_antenna.rpt] > 0} {
+  repair_antennas -iterations 5
+  check_antennas -report_file $build/reports/5_1_antenna.rpt
+}
+write_db $build/5_1_grt.odb
+
+estimate_parasitics -global_routing
+report_stage "global route"
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Detailed routing only from a global route that nearly meets timing
+foreach corner [sta::scenes] {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    if {$slack < $route(worst_slack_to_detail)} {
+      error [format "route: %s %s slack %.1f ps at global route, below %.1f ps: no detailed routing" \
+        $corner $side $slack $route(worst_slack_to_detail)]
+    }
+  }
+}
+
+# Detailed route
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+set violations 0
+set report [open $build/reports/5_2_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $report
+puts "route: $violations violations after detailed routing"
+check_antennas -report_file $build/reports/5_2_antenna.rpt
+write_db $build/5_2_route.odb
