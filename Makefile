@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include flow/top_synth.mk
 -include flow/top.mk
 -include flow/release.mk
+-include flow/checks.mk
 -include model/model.mk
 
 .PHONY: help test ci signoff

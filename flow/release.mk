@@ -22,10 +22,11 @@ views: slice-views top-views
 	done
 	ls -l $(HANDOFF)/*
 
-# Every level to GDS, then the sign-off command and the project's own checks. Both
-# levels are judged, and the target fails if either is not signed off.
+# Every level to GDS, then the sign-off command and the project's own checks. Every
+# level and check is judged, and the target fails if any of them fails.
 signoff: views
 	status=0; \
 	signoff run signoff/sgm_slice.toml || status=1; \
 	signoff run signoff/sgm_top.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
