@@ -65,7 +65,14 @@ slice_flow &
 top_flow &
 wait
 
-step withdrawn-shape bash scripts/check_withdrawn.sh build/sgm_slice/1_synth.v build/sgm_top_synth/1_synth.v
+# Project checks on the synthesized netlists and the RTL, each with its failing input
+synth_netlists="build/sgm_slice/1_synth.v build/sgm_top_synth/1_synth.v"
+step withdrawn-shape make --no-print-directory check-withdrawn CHECK_NETLISTS="$synth_netlists"
+step withdrawn-negative make --no-print-directory check-withdrawn-negative
+step slvt-share make --no-print-directory check-slvt CHECK_NETLISTS="$synth_netlists"
+step slvt-negative make --no-print-directory check-slvt-negative
+step fourstate-rtl make --no-print-directory sim-fourstate
+step fourstate-negative make --no-print-directory sim-fourstate-negative
 
 passed=0
 failed=0
