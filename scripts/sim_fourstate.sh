@@ -23,8 +23,14 @@ fail() {
 }
 
 for tool in iverilog vvp python3; do
-  command -v $tool >/dev/null || fail "$tool is not installed (apt-get install iverilog)"
+  command -v $tool >/dev/null || fail "$tool is not installed"
 done
+
+# Icarus 12 leaves the RTL's control outputs unknown after a reset that version 13 and
+# the netlists clear, so an older version cannot judge the RTL
+version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' | head -n 1)
+[ -n "$version" ] || fail "cannot read the Icarus Verilog version"
+[ "$version" -ge 13 ] || fail "Icarus Verilog $version found, version 13 or later is needed"
 
 # Design sources and cell models
 #
