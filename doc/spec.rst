@@ -909,12 +909,13 @@ spread along the strip by lane, the spill unit sits at its centre, and the AHB u
 reset synchronizer and clock mux sit at its west end. Signals to the north row cross the south row
 on M7. The top routes signals on M1 to M7 and uses M8 and M9 for power only.
 
-The ingress, egress and spill pins are on the south edge, on vertical layers. The edge is split
-into four spans, one under each slice column. The span under column *c* holds ingress lanes 2*c*
-and 2*c* + 1 and egress lanes *c* and *c* + 4, and the control pins (``ing_valid``,
-``ing_credit``, ``egr_valid``, ``egr_credit``) and the spill pins sit at the centre. ``clk`` is at
-the southwest corner. The AHB pins are on the west edge, on horizontal layers, with ``scan_clk``,
-``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
+The ingress, egress and spill pins are on the south edge, on vertical layers. Ingress enters the
+middle of the edge on M5, from under column 0 to under column 3, since every lane can go to every
+slice. Egress lane *s* leaves on M7 under the column of slice *s*, lanes *c* and *c* + 4 side by
+side, with ``egr_valid`` and ``egr_credit`` between columns 1 and 2, and the spill pins are at the
+east end of the span on M5. ``clk`` is at the southwest corner, followed east along the edge by
+``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` on M5. The AHB
+pins are on the west edge, on M4, within the strip's height.
 
 Power grid and IR drop
 ======================

@@ -22,7 +22,8 @@ module sgm_gated_fifo #(
   parameter int COPY_W = WIDTH,
   parameter bit PUSH_INVERTED = 1'b0,
   parameter bit HEAD_INVERTED = 1'b0,
-  parameter bit GROUPED_READ = 1'b1
+  parameter bit GROUPED_READ = 1'b1,
+  parameter int ROW_GATES = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -44,7 +45,6 @@ module sgm_gated_fifo #(
   logic [DEPTH-1:0] write_next;
   logic [DEPTH-1:0] read_next;
   logic [DEPTH-1:0] row_enable;
-  logic [DEPTH-1:0] row_clk;
   logic [WIDTH-1:0] column_select [DEPTH];
   logic [WIDTH-1:0] row_qn [DEPTH];
   logic [WIDTH-1:0] head_word;
@@ -78,21 +78,29 @@ module sgm_gated_fifo #(
     end
   end
 
-  // rows
+  // Rows. A wide row has one clock gate for each of ROW_GATES groups of columns,
+  // so that each gate clocks a group that is placed together.
   for (genvar i = 0; i < DEPTH; i++) begin : g_row
     logic [WIDTH-1:0] row;
 
     assign row_enable[i] = (push & write_ptr[i]) | ~rst_n;
 
-    sgm_clock_gate u_gate (
-      .clk(clk),
-      .enable(row_enable[i]),
-      .scan_en(scan_en),
-      .clk_gated(row_clk[i])
-    );
+    for (genvar g = 0; g < ROW_GATES; g++) begin : g_gate
+      localparam int LOW = g * WIDTH / ROW_GATES;
+      localparam int HIGH = (g + 1) * WIDTH / ROW_GATES - 1;
 
-    always_ff @(posedge row_clk[i]) begin
-      row <= push_data;
+      logic group_clk;
+
+      sgm_clock_gate u_gate (
+        .clk(clk),
+        .enable(row_enable[i]),
+        .scan_en(scan_en),
+        .clk_gated(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        row[HIGH:LOW] <= push_data[HIGH:LOW];
+      end
     end
 
     assign row_qn[i] = ~row;

@@ -114,7 +114,8 @@ module sgm_ingress
     .DEPTH(INGRESS_DEPTH),
     .READ_COPIES(LANES),
     .COPY_W(QUEUED_W),
-    .PUSH_INVERTED(1'b1)
+    .PUSH_INVERTED(1'b1),
+    .ROW_GATES(LANES)
   ) u_payload (
     .clk(clk),
     .rst_n(rst_n),
