@@ -100,4 +100,8 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
   # Hold of the multicycle above stays at the launch edge
   set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+  # With test_mode free, rst_n also reaches the registers' data pins through the reset
+  # synchronizer's test bypass. Func mode holds the bypass off and shift mode times it
+  # on scan_clk, so the flow takes setup on those paths out.
+  set_false_path -setup -from [get_ports rst_n] -to [all_registers -data_pins]
 }

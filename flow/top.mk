@@ -54,8 +54,9 @@ top-pdn: top-floorplan
 
 # Pins, placement and its timing
 top-place: top-pdn
-	$(STAGE) $(TOP_BUILD)/.place.stamp -i flow/top/place.tcl $(TOP_COMMON) \
-	  -i $(TOP_BUILD)/3_pdn.odb -o $(TOP_BUILD)/4_place.odb -- \
+	$(STAGE) $(TOP_BUILD)/.place.stamp -i flow/top/place.tcl -i scripts/top_scan_stitch.tcl $(TOP_COMMON) \
+	  -i build/sgm_slice/scan_chains.txt -i $(TOP_BUILD)/3_pdn.odb -o $(TOP_BUILD)/4_place.odb \
+	  -o $(TOP_BUILD)/scan_chains.txt -- \
 	  $(TOP_RUN) $(TOP_BUILD)/logs/4_place.log flow/top/place.tcl
 
 # Placed timing in the sign-off modes

@@ -1,4 +1,4 @@
-# Top clock tree, then setup and hold repair at SS and FF against it
+# Top clock tree, a balanced trunk to the slices, then setup and hold repair at SS and FF
 set flow_corners {slow fast}
 source flow/top/load.tcl
 source flow/slice/stage_report.tcl
@@ -10,22 +10,241 @@ set_routing_layers -signal $routing(signal) -clock $routing(clock)
 # The platform's clock wire RC (51 ohm/um) is several times that of the tree's layer
 set_wire_rc -clock -layer $cts(wire_layer)
 
-# One tree from the clock mux to the registers, clock gates and slices. The builder
-# balances the slices' clock pins with the insertion delay that their Liberty view
-# gives, so that the flops inside a slice are clocked with the top's own.
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable
+set block [ord::get_db_block]
+set db [ord::get_db]
+set root_net [[[$block findInst $cts(root_cell)] findITerm Y] getNet]
+
+# Slice clock pins off the tree
+#
+# With the slices among its sinks the builder balanced everything against their
+# Liberty insertion delay through 300 delay buffers, and ran leaf wires of 300 um to
+# their pins. The slices get a trunk of their own instead, built below.
+set slice_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $floorplan(slice_master)} continue
+  set iterm [$inst findITerm $pins(clock_port)]
+  $iterm disconnect
+  lappend slice_clocks $iterm
+}
+puts "cts: [llength $slice_clocks] slice clock pins held off the tree"
+
+# Tree for the top's registers and clock gates
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable \
+  -distance_between_buffers $cts(buffer_distance)
+set root_net [[[$block findInst $cts(root_cell)] findITerm Y] getNet]
+
+set dbu [$block getDbUnitsPerMicron]
+proc trunk_buffer {name x y input_net} {
+  global block db cts
+  set inst [odb::dbInst_create $block [$db findMaster $cts(root_buffer)] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Repeaters from the clock port to the mux
+#
+# The builder starts at the mux, which it puts in the middle of the strip, 300 um
+# from the clk pin at the southwest corner. That wire, left to the port's driver,
+# cost about 400 ps of insertion at SS.
+set clock_net [[$block findBTerm $pins(clock_port)] getNet]
+set mux_input {}
+foreach iterm [$clock_net getITerms] {
+  lappend mux_input $iterm
+}
+if {[llength $mux_input] != 1} {
+  error "cts: the clock port drives [llength $mux_input] pins, expected the mux alone"
+}
+set port_box [[lindex [[$block findBTerm $pins(clock_port)] getBPins] 0] getBBox]
+lassign [pin_centre [lindex $mux_input 0]] mux_x mux_y
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + round(2 * $dbu)}]
+set length [expr {abs($mux_x - $port_x) + abs($mux_y - $port_y)}]
+set count [expr {int(ceil(double($length) / ($cts(repeater_distance) * $dbu)))}]
+set driven $clock_net
+[lindex $mux_input 0] disconnect
+for {set index 1} {$index <= $count} {incr index} {
+  set fraction [expr {double($index) / ($count + 1)}]
+  set driven [trunk_buffer clkbuf_port_$index [expr {$port_x + $fraction * ($mux_x - $port_x)}] \
+    [expr {$port_y + $fraction * ($mux_y - $port_y)}] $driven]
+}
+[lindex $mux_input 0] connect $driven
+puts "cts: $count repeaters over [expr {$length / $dbu}] um from the clock port to the mux"
+
+# Slice trunk
+#
+# From a root buffer in the strip below the middle channel, one branch runs along
+# the strip under the south row's clock pins and one up the middle channel and
+# along the channel between the rows, under the north row's pins. Each branch ends
+# in a buffer between two columns that drives those two slices' pins.
+set south {}
+set north {}
+foreach iterm $slice_clocks {
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMin] < [[$block getDieArea] dy] / 3} {
+    lappend south [list {*}[pin_centre $iterm] $iterm $box]
+  } else {
+    lappend north [list {*}[pin_centre $iterm] $iterm $box]
+  }
+}
+set south [lsort -integer -index 0 $south]
+set north [lsort -integer -index 0 $north]
+set south_top [[lindex $south 0 3] yMax]
+set north_bottom [[lindex $north 0 3] yMin]
+set middle_x [expr {([[lindex $south 1 3] xMax] + [[lindex $south 2 3] xMin]) / 2}]
+set strip_y [expr {[[lindex $south 0 3] yMin] - round($cts(trunk_strip_offset) * $dbu)}]
+set channel_y [expr {($south_top + $north_bottom) / 2}]
+
+set trunk_root [trunk_buffer clkbuf_trunk_root $middle_x [expr {$strip_y - round(4 * $dbu)}] $root_net]
+set south_net [trunk_buffer clkbuf_trunk_south $middle_x $strip_y $trunk_root]
+set north_net [trunk_buffer clkbuf_trunk_north $middle_x $channel_y $trunk_root]
+set leaves {}
+foreach {row net y} [list $south $south_net $strip_y $north $north_net $channel_y] {
+  foreach {first second} $row {
+    set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    set name clkbuf_trunk_[llength $leaves]
+    set leaf [trunk_buffer $name $x $y $net]
+    [lindex $first 2] connect $leaf
+    [lindex $second 2] connect $leaf
+    lappend leaves $name
+  }
+}
+puts "cts: slice trunk with [llength $leaves] leaf buffers"
 detailed_placement -max_displacement $place(max_displacement)
 
-# Constraints again, against the built tree
+# Balance the trunk's leaves, then the slices' flops against the top's
+#
+# A slice's flops are clocked its Liberty insertion delay after its clock pin. A delay
+# buffer goes in front of an early leaf, or in front of whichever side is early at the
+# root, until they lie within half a buffer's delay.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/sgm_top.sdc
+
+# The flow's mode leaves test_mode free, and its data arrival through the clock mux
+# would stand in for the clock's at every register, so it is held at 0 meanwhile
+set_case_analysis 0 [get_ports test_mode]
+
+proc slice_insertion {} {
+  set file [open $::build/slice/$::floorplan(slice_master)_SS.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "cts: no max_clock_tree_path in the slice's SS view"
+  }
+  return $value
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A delay buffer beside a cell's input, which takes over that input's net
+set delay_count 0
+proc delay_input {iterm} {
+  global block db cts delay_count
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block [$db findMaster $cts(delay_buffer)] clkbuf_delay_$delay_count]
+  $inst setLocation {*}[[$iterm getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block clkbuf_delay_${delay_count}_clk]
+  $delayed setSigType CLOCK
+  incr delay_count
+  $iterm disconnect
+  $iterm connect $delayed
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+  return [$inst findITerm A]
+}
+
+# A delay buffer beside a net's driver, which takes over every load of the net but one
+proc delay_loads {net kept} {
+  global block db cts delay_count
+  set inst [odb::dbInst_create $block [$db findMaster $cts(delay_buffer)] clkbuf_delay_$delay_count]
+  $inst setLocation {*}[[$kept getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block clkbuf_delay_${delay_count}_clk]
+  $delayed setSigType CLOCK
+  incr delay_count
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $kept} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+}
+
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach leaf $leaves {
+    dict set arrivals $leaf [mean_arrival [get_pins -of_objects [get_nets ${leaf}_clk] -filter "direction == input"]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set changed 0
+  dict for {leaf arrival} $arrivals {
+    if {$latest - $arrival > $cts(balance_step) / 2} {
+      delay_input [[$block findInst $leaf] findITerm A]
+      incr changed
+    }
+  }
+  puts [format "cts: leaf round %d, leaves from %.1f to %.1f ps, %d delayed" $round \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $changed]
+  if {$changed == 0} break
+}
+
+set internal [slice_insertion]
+set register_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+set slice_pins [get_pins -hierarchical u_slice_*/$pins(clock_port)]
+set trunk_head [[$block findInst clkbuf_trunk_root] findITerm A]
+set last_sign 0
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set root [get_property [get_pins $cts(root_cell)/Y] arrival_max_rise]
+  set top_mean [expr {[mean_arrival $register_pins] - $root}]
+  set slice_mean [expr {[mean_arrival $slice_pins] + $internal - $root}]
+  set offset [expr {$slice_mean - $top_mean}]
+  puts [format "cts: root round %d, top flops %.1f ps, slice flops %.1f ps after the root" $round $top_mean $slice_mean]
+  set sign [expr {$offset > 0 ? 1 : -1}]
+  if {abs($offset) < $cts(balance_step) / 2 || $sign == -$last_sign} break
+  set last_sign $sign
+  if {$offset > 0} {
+    delay_loads $root_net $trunk_head
+  } else {
+    set trunk_head [delay_input $trunk_head]
+  }
+}
+unset_case_analysis [get_ports test_mode]
+detailed_placement -max_displacement $place(max_displacement)
 estimate_parasitics -placement
 report_stage "cts, before repair"
+if {[info exists ::env(CTS_PROBE)]} {
+  write_db $build/5_cts_probe.odb
+  exit
+}
 
 # Setup, then hold with a margin for flat timing across the slices
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin)
+
+# Hold, with the kit's delay cells. Every scan link is a flop-to-flop path with no
+# logic, so most of the 19,000 top flops need a hold buffer against the tree's skew
+# and variation; the default cap of a fifth of the design stopped repair at 13,500.
+unset_dont_use [get_lib_cells $cts(hold_cells)]
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
 # Legal placement; new buffers get their supplies
 detailed_placement -max_displacement $place(max_displacement)

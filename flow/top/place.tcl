@@ -144,6 +144,10 @@ foreach tie [get_lib_pins -quiet {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] 
 # The floorplan's soft blockages keep the logic out of the channels here.
 global_placement -timing_driven -routability_driven -density $place(density)
 
+# Scan chains by location, each through a lockup latch into one slice chain
+source scripts/top_scan_stitch.tcl
+stitch_top_scan $build/scan_chains.txt $scan_chain(slice_listing) $scan_chain(column_width)
+
 # Slew, capacitance and fanout; repair buffers may stand in the channels
 estimate_parasitics -placement
 repair_design -max_wire_length $place(max_wire_length)

@@ -45,6 +45,10 @@ set bumps(pitch) 50.0
 set bumps(pad) 16.0
 set bumps(point_step) 2.0
 
+# Scan chains: the slice's own chain list gives each slice chain's length and parity
+set scan_chain(slice_listing) build/sgm_slice/scan_chains.txt
+set scan_chain(column_width) 4.32
+
 # Placement
 #
 # Repair splits wires longer than this, just above the best repeater spacing that it
@@ -59,13 +63,22 @@ set place(max_displacement) {1400 300}
 
 # Clock tree
 #
-# The slices' clock pins are sinks of their own, balanced against the top's
+# The slices' clock pins get a trunk of their own, balanced against the top's
 # registers with the insertion delay that the slice's Liberty view gives.
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx12f_ASAP7_75t_L}
 set cts(wire_layer) M6
+set cts(buffer_distance) 100
+set cts(root_cell) u_clock_mux/u_mux
+set cts(delay_buffer) BUFx4_ASAP7_75t_L
+set cts(trunk_strip_offset) 6.0
+set cts(repeater_distance) 80.0
+set cts(balance_step) 50
+set cts(balance_rounds) 20
 set cts(setup_margin) 0
 set cts(hold_margin) 15
+set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cts(hold_buffer_percent) 60
 
 # Global routing
 set route(adjustment) {M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
