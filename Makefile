@@ -7,6 +7,7 @@ SHELL := /bin/bash
 -include flow/slice.mk
 -include flow/top_synth.mk
 -include flow/top.mk
+-include flow/scan.mk
 -include flow/release.mk
 -include flow/checks.mk
 -include model/model.mk

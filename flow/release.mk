@@ -29,4 +29,5 @@ signoff: views
 	signoff run signoff/sgm_slice.toml || status=1; \
 	signoff run signoff/sgm_top.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) scan-sim || status=1; \
 	exit $$status
