@@ -899,9 +899,12 @@ south row from west to east and ``u_slice_4`` to ``u_slice_7`` the north row. Sl
 That is 590 by 324 um, 1.8 to 1, planned with the slice of 136 um. With the slice as built,
 144.18 um square, the same derivation gives about 623 by 340 um, still 1.8 to 1. The strip's depth
 follows from the top's cells. The top synthesis has 19,316 flops, 7,050 um2 as scan flops of
-0.365 um2, and 3,880 um2 of other cells, about 10,900 um2 in all. That fills a 580 by 35 um strip
-to about 54% and leaves room for the buffers of the 512-bit fan-outs. The channels are plain and
-12 um wide. They hold only repeaters and clock tree cells.
+0.365 um2, and 3,880 um2 of other cells, about 10,900 um2 in all. That fills a 612 by 35 um strip
+to about 50%. In the first top built on it, repair, the clock tree and 8,159 hold buffers (one on
+most scan links) took the strip to about 63%, and global routing overflowed by 173,720 on M2 to
+M4, nearly all of it in the strip, while M5 and M7 were 11% and 1% used. The strip is therefore
+sized for 32% at the floorplan, 54.8 um deep, and the die is 616.4 by 359.4 um. The channels are
+plain and 12 um wide. They hold only repeaters and clock tree cells.
 
 Under each slice column the strip holds the queues, dispatchers, port registers and receive
 buffers of the two slices of that column. The ingress buffer and the egress output register are

@@ -101,6 +101,46 @@ dash means the run did not reach that figure.
      - -
      - -
      - `Bench and mutants`_
+   * - top placement, registered spill grant
+     - sgm_top
+     - detailed placement, scan stitched
+     - -60.5
+     - -266.7
+     - -
+     - -
+     - -
+     - 178,125 um2 with the slices
+     - `Spill grant and top placement`_
+   * - slice full pass
+     - sgm_slice
+     - routed, filled, GDS, views, sign-off
+     - +20.1 (SS)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0 (sign-off deck)
+     - 11,150 um2, 57% of the core
+     - `Slice full pass and sign-off`_
+   * - top clock tree, 35 um strip
+     - sgm_top
+     - clock tree, repair
+     - -7.3
+     - -15.3
+     - -154.3 (SS), -110.3 (FF)
+     - -
+     - -
+     - 180,023 um2 with the slices
+     - `Top clock tree`_
+   * - top global route, 35 um strip
+     - sgm_top
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - 173,720
+     - -
+     - -
+     - `Top global routing`_
 
 Slice synthesis and slots
 =========================
@@ -264,3 +304,149 @@ The bench's newest cases then made two runs fail: test=flush, on the count of bl
 forces after a stranded block, and test=stride8, on entries held beside a compaction before the
 compactor's 32-cycle wait. Their cause is not yet found. Both stand in tb/pending, and the mutants
 cannot be judged until they pass.
+
+Spill grant and top placement
+=============================
+
+On the reduced netlist every top path worse than -56 ps was in the spill unit: a round-robin grant
+from the eight receive buffers' flags, then the 8:1 select of 58 bits, 24 cell levels and about
+350 um of wire in one cycle (-232.5 ps). The grant is now registered (rtl/sgm_spill_arbiter.sv):
+it returns the credit, and in the next cycle selects the lane and pops the buffer. The output
+stage grew from two places to three, so that a grant never depends on ``spl_ready``, and the
+spill link's early credit went away (its loop stays at six cycles, two thirds of the rate). The
+bench's eleven runs passed on it unchanged (sustained 7,190 entries per 1,000 cycles).
+
+The ingress payload rows were split to eight clock gates a row in the same round (see `Top clock
+tree`_). Top synthesis then gave 50,733 cells with the eight slices, 46,548 once buffers and ties
+are left aside. The top was placed on the abstract of the slice's clock-tree database (the slice
+of `Slice full pass and sign-off`_), with the 16 scan chains stitched after global placement
+(3,302 to 3,306 flops each, 16 lockup latches).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Worst setup slack (ps)
+   * - slice ``scan_out`` to port (``u_slice_7`` to ``scan_out[15]``)
+     - -60.5
+   * - functional, worst (ingress read pointer copies)
+     - -23.4
+   * - functional, before the change (spill select)
+     - -232.5
+
+The two worst paths leave ``u_slice_7`` through its Liberty view, whose clock-to-output holds the
+slice's own insertion delay (347 ps) against an ideal clock at the top, and cross the die to the
+scan pins at the southwest corner. They are not functional paths, and the clock tree gives the
+slices' pins that insertion back (`Top clock tree`_). The functional paths meet the trial target.
+
+Slice full pass and sign-off
+============================
+
+The slice was rebuilt from its current netlist through every stage (``make slice-views``): hold
+margin 15 ps (the earlier routing missed FF hold by 3.3 ps at 6 ps), otherwise the stages of
+`Slice routing`_. Detailed routing took about 100 minutes on six threads, with 13,555 violations
+after the first pass, 2,493, then 111, 22, 2 and 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS (ps)
+     - FF hold WNS (ps)
+     - Insertion, skew at SS (ps)
+   * - placement (ideal clock)
+     - +92.5
+     - -
+     - -
+   * - clock tree
+     - +36.4
+     - +13.9
+     - 347.0, 115.2
+   * - global route
+     - +12.9
+     - +14.5
+     - 413.8, 172.7
+   * - final, OpenRCX
+     - +20.1
+     - +10.4
+     - 356.0, 133.9
+
+``signoff run signoff/sgm_slice.toml`` on this layout: 26 checks passed, among them DRC and LVS
+with the kit's decks, slack in both modes at every corner, clocks, electrical, equivalence and
+RTL match, gate-level simulation, coverage and mutants. Three failed. ``structure`` listed the
+ten output bits that the lane formats reserve as zero; they are now under ``[[allow]]``.
+``record`` had no runs/signoff.csv yet. ``ir`` stands open:
+
+    fail drop/VDD: 1.047 % (at most 1), 7.33 mV at g_bitmap[1].u_bitmap/u_regfile (97.708, 42)
+    fail drop/VSS: 1.384 % (at most 1), 9.69 mV at g_bitmap[0].u_bitmap/u_regfile (46.408, 42)
+
+The worst drop is at the two bitmap register files, which the slice grid reaches from M5 straps
+over their M4 pins; the grid there needs denser straps. Power on the bench's workload is 66.4 mW
+at TT. The insertion delay inside the slice, 356 ps at SS, is well over the plan's 220 ps. The
+builder's tree has eight levels of BUFx12f with a buffer about every 46 um, clock gates behind
+them, and the macros hung on the register tree. A probe with buffers every 100 um
+(``-distance_between_buffers 100``) gave 346 ps and 93 ps of skew at the clock tree stage,
+against 380 and 111 ps for the same probe without; it is not yet in the slice's flow.
+
+Top clock tree
+==============
+
+The builder's own tree over the top failed in three ways, each read from the clock paths of a
+probe run (clock tree only, no repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Insertion at SS (ps)
+     - What the clock paths showed
+   * - stock, slices on the tree
+     - 1,117.7, skew 471.4
+     - the slices on the builder's macro tree with the clock gates; north row pins 700 to 900 ps late
+   * - slices behind one buffer
+     - 1,588.5, skew 508.9
+     - 303 delay buffers balancing every branch against the slices' Liberty insertion delay
+   * - ``-no_insertion_delay``
+     - 1,279.0, skew 706.9
+     - the slice trunk an H-tree with 300 um leaf wires; the clk pin's 320 um wire to the mux unbuffered
+   * - own trunk, repeaters, balancing
+     - 883.8
+     - top flops 575 to 725 ps, slice pins 468 ps plus 211 ps inside
+
+The flow (flow/top/cts.tcl) now takes the slices' clock pins off the builder's tree, builds a
+trunk of placed buffers along the strip to the south row and up the middle channel to the north
+row, puts repeaters every 80 um between the clk pin and the mux, and balances with delay buffers:
+the trunk's four leaves against each other, then the slices' flops (pin plus the Liberty
+insertion) against the top's flops at the root. The first balancing read every register's arrival
+through the mux's ``test_mode`` input, which the flow's mode leaves free; ``test_mode`` is now held
+at 0 while it balances. The ingress buffer's rows of 464 flops behind one clock gate each came
+115 ps after the other gated flops, with leaf wires of up to 350 um, so each row now has a gate
+for each lane (rtl/sgm_gated_fifo.sv, ``ROW_GATES``).
+
+With the 35 um strip: top flops 343 ps after the mux before balancing, slices 455 ps (trunk plus
+347 ps inside); after three delay buffers at the root, 442.6 against 451.7 ps. Insertion 798 ps
+at SS, 347 ps of it from the clk pin to the mux output. Repair then met setup to -7.3 ps but found
+16,549 hold misses. Every scan link is a flop-to-flop path with no logic, and the tree's skew and
+5% derate on 400 ps of unshared clock path exceed a flop's clock-to-output. The stock cap of
+buffers stopped hold repair at 13,491 (RSZ-0060); with the kit's delay cells freed and the cap
+raised to 60%, 8,159 hold buffers left misses only at the AHB input registers (-110 ps at FF),
+which sit 100 ps after the clock's mean arrival. The flow's mode also timed ``rst_n`` through the
+reset synchronizer's test bypass into every reset register (-726 ps); that path is timed in shift
+mode, and the flow now takes its setup out.
+
+Top global routing
+==================
+
+Global routing of that database did not converge: after 19 of 100 extra iterations in 45 minutes
+it was stopped. A probe of one iteration, with the clock nets' double-spacing rule removed, read:
+
+    M2  1049767  454018  43.25%   8 / 1 / 45801
+    M3  1740769  614590  35.31%   1 / 6 / 90920
+    M4  1343318  578753  43.08%   6 / 1 / 21376
+    M5  1421650  149460  10.51%   1 / 3 / 10736
+    M7   904055   10237   1.13%   0 / 3 / 257
+    Total overflow 173720
+
+The overflow lies in the strip, on M2 to M4, where 58,600 cells (8,159 of them hold buffers) had
+taken the 35 um strip to about 63%. The strip is now sized for 32% at the floorplan, 54.8 um
+deep, and the die is 616.4 by 359.4 um.

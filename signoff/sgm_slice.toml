@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database"
+
+[[allow]]
+what = "constant_output"
+names = ["out_lane[56]", "out_lane[57]", "out_lane[58]", "out_lane[59]", "spill_lane[56]", "spill_lane[57]", "spill_lane[58]", "spill_lane[59]", "spill_lane[60]", "spill_lane[61]"]
+reason = "bits that the lane formats reserve as zero: [59:56] of an out lane and [61:56] of a spill lane"

@@ -3,7 +3,12 @@ set kit build/kit/asap7
 set build build/sgm_top
 set netlist build/sgm_top_synth/1_synth.v
 source flow/top/settings.tcl
-set_thread_count 4
+# Four threads unless the stage's command pins another count
+if {[info exists ::env(TOP_THREADS)]} {
+  set_thread_count $::env(TOP_THREADS)
+} else {
+  set_thread_count 4
+}
 
 # Liberty: three flavours at each corner that the stage names (SS alone unless it sets
 # flow_corners), then the slice's own view of that corner

@@ -26,7 +26,8 @@ report_stage "global route, before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin)
+unset_dont_use [get_lib_cells $cts(hold_cells)]
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
 global_connect

@@ -4,7 +4,7 @@
 set floorplan(slice_master) sgm_slice
 set floorplan(channel) 12.0
 set floorplan(strip) 35.0
-set floorplan(strip_utilization) 0.50
+set floorplan(strip_utilization) 0.32
 set floorplan(core_margin) 2.16
 set floorplan(halo_x) 1.0
 set floorplan(halo_y) 1.0
