@@ -59,6 +59,7 @@
       "+test=spill",
       "+test=flush",
       "+test=order",
+      "+test=gaps",
       "+test=ahb",
       "+test=credits",
       "+test=stride8",

@@ -62,6 +62,7 @@
       "+test=spill",
       "+test=flush",
       "+test=order",
+      "+test=gaps",
       "+test=ahb",
       "+test=credits",
       "+test=stride8",

@@ -183,7 +183,10 @@ runs are runs of the top-level testbench.
        releases every forced slot, so the compactor reads the bitmap in cycle 7 while the entry
        writes in cycle 10.
      - serious
-     - A marker at W releases the forced slots only if no younger marker is between R and E3.
+     - A marker releases the forced slots in the cycle after it leaves W, and only if no younger
+       marker is then between E1 and E3.
      - pipeline model run ``update_pipe_markers`` and message model run ``slot_life``, which pass,
        and ``update_pipe_any_marker`` and ``slot_life_any_marker``, which stop on this
-       counterexample with the rule off. The trace is not yet covered by a bench run
+       counterexample with the rule off; bench run test=flush (pairs of FLUSH writes 0 to 4 idle
+       cycles apart inside a stream of entries), which fails in all eight slices with the rule
+       switched off in a copy of the RTL

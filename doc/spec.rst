@@ -355,8 +355,8 @@ the marker leaves W. Every entry older than the marker has been written by then,
 entry writes to a forced slot. The next block on the slot starts from zero words and an empty
 bitmap. Lanes of forced blocks carry ``forced = 1``.
 
-Two markers can be in the pipeline at once. A marker at W releases the forced slots to the compactor
-only if no younger marker is between R and E3. Otherwise the slots wait for the younger marker,
+Two markers can be in the pipeline at once. A marker releases the forced slots to the compactor in
+the cycle after it leaves W, and only if no younger marker is then between E1 and E3. Otherwise the slots wait for the younger marker,
 which releases them when it passes W. Without this rule the older marker would release a slot that
 the younger one has just forced behind an entry still in the pipeline. For example, marker M1 is in
 P in cycle 0, and an entry and marker M2 are in P in cycle 4. At L in cycle 5 the entry allocates a
@@ -1035,3 +1035,24 @@ share of the top's flops and chain *c* of slice *s*, which has two (``scan_in[1:
 the 19,316 flops of the top synthesis and the 4,190 of each slice's first synthesis, a chain holds
 about 1,200 of the top's flops and 2,095 of a slice's, about 3,300 flops in all. In RTL the slice
 chains are wired through and the scan outputs read zero, because scan is stitched on the layout.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a749a3d ("Ingress payload rows gated by lane, eight clock gates a
+row"). Two changes came after the trial netlist, each called for by a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - the spill unit's grant is registered, with a three-place output stage
+     - top placement: the one-cycle grant and 8:1 select missed by 232.5 ps
+   * - each ingress row has a clock gate for each lane
+     - top clock tree: rows of 464 flops behind one gate came 115 ps late, with 350 um leaf wires
+
+The slice's sign-off run and the top's placement and clock tree call for no further RTL change:
+what stands open there is the slice's grid, the clock insertion and the top's routing. A later
+RTL change needs a reason from a report, a review or a failing test, and is recorded with it in
+the run records.

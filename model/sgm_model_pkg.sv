@@ -194,6 +194,7 @@ package sgm_model_pkg;
     int unsigned block;
     bit forced;
     bit complete;
+    int last_lane;
     logic [23:0] index[$];
     logic [31:0] sum[$];
 
@@ -238,8 +239,14 @@ package sgm_model_pkg;
     return "";
   endfunction
 
-  // events of an epoch, placed at flit boundaries (boundary b: after b accepted flits)
-  typedef enum int {EVENT_COUNT, EVENT_FLUSH} event_kind_e;
+  // Events of an epoch, placed at flit boundaries (boundary b: after b
+  // accepted flits). At a rest point the engine had taken every flit and let
+  // out everything that it was going to, so the model must have explained
+  // exactly the egress lanes and spills seen until then. This cuts off wrong
+  // placements of flush markers early. The search may still not commit to a
+  // placement there, because a close can open a block on either side of a
+  // marker with nothing to show for it until that block ends.
+  typedef enum int {EVENT_COUNT, EVENT_FLUSH, EVENT_REST} event_kind_e;
 
   typedef struct {
     event_kind_e kind;
@@ -247,7 +254,12 @@ package sgm_model_pkg;
     int hi;
     int region;
     int value;
+    int egress_seen[SLICES];
+    int spills_seen[SLICES];
   } epoch_event_t;
+
+  // candidate placements that one slice's search may try
+  localparam int SEARCH_TRIALS = 5000;
 
   typedef enum logic [1:0] {SLOT_FREE, SLOT_LIVE, SLOT_DONE} slot_state_e;
 
@@ -327,6 +339,7 @@ package sgm_model_pkg;
     string error_text;
     int error_depth;
     slice_state result;
+    int trials;
 
     function new(int slice_number);
       slice = slice_number;
@@ -334,6 +347,7 @@ package sgm_model_pkg;
       error_text = "";
       error_depth = -1;
       result = null;
+      trials = 0;
     endfunction
 
     function bit fail(slice_state st, string text);
@@ -500,8 +514,26 @@ package sgm_model_pkg;
     endfunction
 
     function bit apply_event(slice_state st, epoch_event_t event_item);
+      int blocks;
       if (event_item.kind == EVENT_COUNT) begin
         st.count[event_item.region] = event_item.value;
+        return 1;
+      end
+      if (event_item.kind == EVENT_REST) begin
+        if (!st.spill_truncated && st.spill_pos != event_item.spills_seen[slice]) begin
+          return fail(st, $sformatf("at rest after flit %0d, %0d spills explained of %0d seen", event_item.lo - 1,
+                                    st.spill_pos, event_item.spills_seen[slice]));
+        end
+        for (int x = 0; x < SLAB_SLOTS; x++) begin
+          blocks = 0;
+          foreach (observed[x][b]) begin
+            blocks += (observed[x][b].last_lane < event_item.egress_seen[slice]);
+          end
+          if (!st.unchecked[x] && st.egress_pos[x] != blocks) begin
+            return fail(st, $sformatf("at rest after flit %0d, %0d blocks on slot %0d explained of %0d seen on egress",
+                                      event_item.lo - 1, st.egress_pos[x], x, blocks));
+          end
+        end
         return 1;
       end
       for (int x = 0; x < SLAB_SLOTS; x++) begin
@@ -591,6 +623,11 @@ package sgm_model_pkg;
           end
           pos = pos_stack[top];
           pos_stack[top] = pos + 1;
+          trials++;
+          if (trials > SEARCH_TRIALS) begin
+            error_text = {error_text, $sformatf(" (search stopped after %0d trials)", SEARCH_TRIALS)};
+            return 0;
+          end
           candidate = base_stack[top].copy();
           if (!advance(candidate, pos)) begin
             pos_stack[top] = hi_stack[top] + 1;
@@ -623,6 +660,7 @@ package sgm_model_pkg;
     int blocks_checked;
     int entries_checked;
     int slots_unchecked;
+    int search_trials;
     string errors[$];
 
     function new(string epoch_name);
@@ -633,6 +671,7 @@ package sgm_model_pkg;
       blocks_checked = 0;
       entries_checked = 0;
       slots_unchecked = 0;
+      search_trials = 0;
     endfunction
 
     function void add_flush(int lo, int hi);
@@ -642,6 +681,20 @@ package sgm_model_pkg;
       item.hi = (hi < item.lo) ? item.lo : hi;
       item.region = 0;
       item.value = 0;
+      events.push_back(item);
+    endfunction
+
+    function void add_rest();
+      epoch_event_t item;
+      item.kind = EVENT_REST;
+      item.lo = flits.size();
+      item.hi = flits.size();
+      item.region = 0;
+      item.value = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        item.egress_seen[s] = egress_lanes[s].size();
+        item.spills_seen[s] = spill_lanes[s].size();
+      end
       events.push_back(item);
     endfunction
 
@@ -669,6 +722,7 @@ package sgm_model_pkg;
           current.block = block_of(index);
           current.forced = lane[60];
           current.complete = 0;
+          current.last_lane = egress_lanes[s].size();
           verifier.observed[slot_of(index)].push_back(current);
         end
         if (lane[63:62] == OUT_ENTRY) begin
@@ -677,6 +731,7 @@ package sgm_model_pkg;
         end
         if (lane[61]) begin
           current.complete = 1;
+          current.last_lane = k;
           current = null;
         end
       end
@@ -704,6 +759,9 @@ package sgm_model_pkg;
         end
         if (verifier.run()) begin
           spills_checked += verifier.spills.size();
+          if (verifier.trials > search_trials) begin
+            search_trials = verifier.trials;
+          end
           blocks_checked += verifier.result.blocks_done;
           entries_checked += verifier.result.entries_merged;
           for (int x = 0; x < SLAB_SLOTS; x++) begin

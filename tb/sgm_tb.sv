@@ -10,6 +10,7 @@ module sgm_tb;
   localparam int FIRST_CREDIT_LATEST = 272;
   localparam int RESET_MIN_CYCLES = 8;
   localparam int RESET_SETTLE_EDGES = 3;
+  localparam int RESET_SYNC_EDGES = 2;
   localparam int SENDER_CREDIT_TO_FLIT = 3;
   localparam int EGR_CREDIT_START = 6;
   localparam int AHB_FIRST_CYCLE = 6;
@@ -17,10 +18,11 @@ module sgm_tb;
   localparam int STRIDE8_BOUND_CYCLES = 300;
 
   // Edges from the ingress input register to the slice port register in an
-  // idle engine. The specification gives only the slice's part of the update
-  // latency, so this is the top's idle path as its RTL builds it, and the
-  // bench prints the raw figure beside the net one.
-  localparam int INGRESS_TO_PORT_CYCLES = 6;
+  // idle engine: buffer, lane FIFO, dispatch window, top port register and
+  // slice port register. The specification gives only the slice's part of the
+  // update latency, so this is the top's idle path as its RTL builds it, and
+  // the bench prints the raw figure beside the net one.
+  localparam int INGRESS_TO_PORT_CYCLES = 5;
 
   // register map
   localparam logic [11:0] ADDR_COUNT = 12'h000;
@@ -111,6 +113,9 @@ module sgm_tb;
   longint watchdog_cycles = 200000;
   bit finished = 1'b0;
 
+  // set while the engine runs from scan_clk, when the processes on clk rest
+  bit scan_clock_run = 1'b0;
+
   function automatic void fail(string text);
     error_count++;
     if (error_count <= 40) begin
@@ -128,7 +133,7 @@ module sgm_tb;
   real period_ns = 1.111;
   real low_ns = 0.555;
   real high_ns = 0.556;
-  realtime first_rise = 0.0;
+  longint rise_times[$];
 
   initial begin
     int period_ps;
@@ -136,7 +141,7 @@ module sgm_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.111;
     end
-    period_ps = int'(period_ns * 1000.0 + 0.5);
+    period_ps = int'(period_ns * 1000.0);
     low_ns = real'(period_ps / 2) / 1000.0;
     high_ns = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
@@ -155,16 +160,30 @@ module sgm_tb;
     end
   end
 
+  // $realtime through a real variable, as in the macro models
   always @(posedge clk) begin
-    if (cycle == 0) begin
-      first_rise = $realtime;
-    end
+    realtime now;
+    now = $realtime;
+    rise_times.push_back(longint'(now * 1000.0));
     cycle <= cycle + 1;
   end
 
-  // rising edge number of a time
-  function automatic longint edge_of(realtime when);
-    return longint'($floor((when - first_rise) / period_ns + 0.5));
+  // number of the last rising edge at or before a time in picoseconds
+  function automatic longint edge_of(longint when);
+    int lo;
+    int hi;
+    int mid;
+    lo = 0;
+    hi = rise_times.size();
+    while (lo < hi) begin
+      mid = (lo + hi) / 2;
+      if (rise_times[mid] <= when) begin
+        lo = mid + 1;
+      end else begin
+        hi = mid;
+      end
+    end
+    return longint'(lo - 1);
   endfunction
 
   // Rising edges since rst_n rose (edge n ends cycle n - 1 and begins cycle
@@ -184,7 +203,7 @@ module sgm_tb;
 
   // nothing leaves the engine while it is held in reset
   always @(negedge clk) begin
-    if (!rst_n && edges_in_reset >= RESET_SETTLE_EDGES) begin
+    if (!rst_n && edges_in_reset >= RESET_SETTLE_EDGES && !scan_clock_run) begin
       if (egr_valid) begin
         fail("egr_valid high in reset");
       end
@@ -242,9 +261,9 @@ module sgm_tb;
     total_spills_checked += epoch.spills_checked;
     how = relaxed ? $sformatf("checked as cut by reset (%0d slots left unchecked after the cut)", epoch.slots_unchecked)
                   : "checked";
-    note($sformatf("%s %s: %0d flits, %0d blocks, %0d entries merged, %0d spills, %0d errors",
+    note($sformatf("%s %s: %0d flits, %0d blocks, %0d entries merged, %0d spills, %0d errors, %0d search trials at most",
                    epoch.name, how, epoch.flits.size(), epoch.blocks_checked,
-                   epoch.entries_checked, epoch.spills_checked, errors));
+                   epoch.entries_checked, epoch.spills_checked, errors, epoch.search_trials));
   endfunction
 
   // ingress sender
@@ -269,7 +288,9 @@ module sgm_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (scan_clock_run) begin
+      ing_valid <= 1'b0;
+    end else if (!rst_n) begin
       ing_valid <= 1'b0;
       ing_data <= {16{$urandom}};
       sender_credits = 0;
@@ -343,7 +364,9 @@ module sgm_tb;
   bit egress_forced[SLICES];
 
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (scan_clock_run) begin
+      egr_credit <= 1'b0;
+    end else if (!rst_n) begin
       egr_credit <= 1'b0;
       egress_outstanding = 0;
       egress_initial = egress_credits;
@@ -436,13 +459,16 @@ module sgm_tb;
 
   // spill receiver
   int spill_ready_percent = 100;
+  int spill_order[$];
   bit spill_hold = 1'b0;
   bit spill_waiting = 1'b0;
   logic [63:0] spill_waiting_data;
 
   always @(negedge clk) begin
     bit ready;
-    if (!rst_n) begin
+    if (scan_clock_run) begin
+      spl_ready <= 1'b0;
+    end else if (!rst_n) begin
       spl_ready <= 1'b0;
       spill_waiting = 1'b0;
     end else begin
@@ -469,6 +495,7 @@ module sgm_tb;
       fail($sformatf("spill lane has zero bits set: %016h", lane));
     end
     epoch.spill_lanes[s].push_back(lane);
+    spill_order.push_back(s);
     spills_seen[s]++;
     last_activity = cycle;
   endfunction
@@ -497,7 +524,7 @@ module sgm_tb;
 
   // hrdata is 0 whenever no read ends
   always @(negedge clk) begin
-    if (rst_n && !ahb_busy && ahb_check_timing && ahb_hrdata != 32'b0) begin
+    if (rst_n && !ahb_busy && ahb_check_timing && !scan_clock_run && ahb_hrdata != 32'b0) begin
       fail($sformatf("ahb_hrdata %08h with no transfer", ahb_hrdata));
     end
   end
@@ -515,7 +542,11 @@ module sgm_tb;
 
   // Wait states are checked as specified: one for an OKAY transfer, the
   // wait state and two ERROR cycles for a refused one, none for IDLE or BUSY.
-  task automatic ahb_execute();
+  // One process runs every request list, because Verilator copies a task
+  // into each place that calls it, and this one is called from many.
+  bit ahb_start = 1'b0;
+
+  initial begin : ahb_master
     int address_item;
     int data_item;
     int next_item;
@@ -524,107 +555,116 @@ module sgm_tb;
     bit error_early;
     bit final_read;
     ahb_response_t response;
+    forever begin
+      wait (ahb_start);
+      ahb_start = 1'b0;
+      ahb_responses.delete();
+      ahb_accept_cycle.delete();
+      address_item = 0;
+      data_item = -1;
+      next_item = 1;
+      wait_cycles = 0;
+      error_first = 1'b0;
+      error_early = 1'b0;
+      forever begin
+        @(negedge clk);
+        if (address_item >= 0) begin
+          ahb_hsel <= 1'b1;
+          ahb_htrans <= ahb_requests[address_item].trans;
+          ahb_haddr <= ahb_requests[address_item].address;
+          ahb_hwrite <= ahb_requests[address_item].write;
+          ahb_hsize <= ahb_requests[address_item].size;
+          ahb_hburst <= 3'd1;
+          ahb_hprot <= 4'b0011;
+          ahb_hmastlock <= 1'b0;
+        end else begin
+          ahb_idle_bus();
+        end
+        if (data_item >= 0 && ahb_requests[data_item].write) begin
+          ahb_hwdata <= ahb_requests[data_item].wdata;
+        end else begin
+          ahb_hwdata <= $urandom;
+        end
+        if (!rst_n) begin
+          continue;
+        end
+        final_read = data_item >= 0 && ahb_hreadyout && !ahb_requests[data_item].write
+                     && ahb_requests[data_item].trans[1];
+        if (!final_read && ahb_hrdata != 32'b0 && ahb_check_timing) begin
+          fail($sformatf("ahb_hrdata %08h outside the final cycle of a read", ahb_hrdata));
+        end
+        if (ahb_hreadyout) begin
+          if (data_item >= 0) begin
+            response.error = ahb_hresp;
+            response.rdata = ahb_hrdata;
+            ahb_responses.push_back(response);
+            if (ahb_check_timing) begin
+              if (!ahb_requests[data_item].trans[1]) begin
+                if (wait_cycles != 0 || ahb_hresp) begin
+                  fail($sformatf("IDLE or BUSY transfer to %03h: %0d wait states, hresp %b",
+                                 ahb_requests[data_item].address, wait_cycles, ahb_hresp));
+                end
+              end else if (ahb_hresp) begin
+                if (wait_cycles != 2 || !error_first || error_early) begin
+                  fail($sformatf("ERROR response to %03h after %0d low cycles, not a wait state and two ERROR cycles",
+                                 ahb_requests[data_item].address, wait_cycles));
+                end
+              end else if (wait_cycles != 1) begin
+                fail($sformatf("OKAY transfer to %03h with %0d wait states, expected one",
+                               ahb_requests[data_item].address, wait_cycles));
+              end
+            end
+          end
+          error_first = 1'b0;
+          error_early = 1'b0;
+          wait_cycles = 0;
+          if (address_item >= 0) begin
+            ahb_accept_cycle.push_back(cycle);
+          end
+          if (data_item >= 0 || address_item >= 0) begin
+            data_item = address_item;
+            if (address_item >= 0) begin
+              address_item = (next_item < ahb_requests.size()) ? next_item : -1;
+              next_item++;
+            end
+          end
+          if (data_item < 0 && address_item < 0) begin
+            break;
+          end
+        end else begin
+          if (data_item >= 0) begin
+            if (ahb_hresp) begin
+              if (wait_cycles == 0) begin
+                error_early = 1'b1;
+              end
+              error_first = 1'b1;
+            end else if (error_first) begin
+              fail("AHB hresp falls inside an error response");
+            end
+          end
+          wait_cycles++;
+          if (wait_cycles > 2000) begin
+            fail("AHB transfer never completes");
+            break;
+          end
+        end
+      end
+      @(negedge clk);
+      ahb_idle_bus();
+      if (rst_n && ahb_hrdata != 32'b0 && ahb_check_timing) begin
+        fail($sformatf("ahb_hrdata %08h after the final cycle of a read", ahb_hrdata));
+      end
+      ahb_busy = 1'b0;
+    end
+  end
+
+  task automatic ahb_execute();
     while (ahb_busy) begin
       @(negedge clk);
     end
     ahb_busy = 1'b1;
-    ahb_responses.delete();
-    ahb_accept_cycle.delete();
-    address_item = 0;
-    data_item = -1;
-    next_item = 1;
-    wait_cycles = 0;
-    error_first = 1'b0;
-    error_early = 1'b0;
-    forever begin
-      @(negedge clk);
-      if (address_item >= 0) begin
-        ahb_hsel <= 1'b1;
-        ahb_htrans <= ahb_requests[address_item].trans;
-        ahb_haddr <= ahb_requests[address_item].address;
-        ahb_hwrite <= ahb_requests[address_item].write;
-        ahb_hsize <= ahb_requests[address_item].size;
-        ahb_hburst <= 3'd1;
-        ahb_hprot <= 4'b0011;
-        ahb_hmastlock <= 1'b0;
-      end else begin
-        ahb_idle_bus();
-      end
-      if (data_item >= 0 && ahb_requests[data_item].write) begin
-        ahb_hwdata <= ahb_requests[data_item].wdata;
-      end else begin
-        ahb_hwdata <= $urandom;
-      end
-      if (!rst_n) begin
-        continue;
-      end
-      final_read = data_item >= 0 && ahb_hreadyout && !ahb_requests[data_item].write
-                   && ahb_requests[data_item].trans[1];
-      if (!final_read && ahb_hrdata != 32'b0 && ahb_check_timing) begin
-        fail($sformatf("ahb_hrdata %08h outside the final cycle of a read", ahb_hrdata));
-      end
-      if (ahb_hreadyout) begin
-        if (data_item >= 0) begin
-          response.error = ahb_hresp;
-          response.rdata = ahb_hrdata;
-          ahb_responses.push_back(response);
-          if (ahb_check_timing) begin
-            if (!ahb_requests[data_item].trans[1]) begin
-              if (wait_cycles != 0 || ahb_hresp) begin
-                fail($sformatf("IDLE or BUSY transfer to %03h: %0d wait states, hresp %b",
-                               ahb_requests[data_item].address, wait_cycles, ahb_hresp));
-              end
-            end else if (ahb_hresp) begin
-              if (wait_cycles != 2 || !error_first || error_early) begin
-                fail($sformatf("ERROR response to %03h after %0d low cycles, not a wait state and two ERROR cycles",
-                               ahb_requests[data_item].address, wait_cycles));
-              end
-            end else if (wait_cycles != 1) begin
-              fail($sformatf("OKAY transfer to %03h with %0d wait states, expected one",
-                             ahb_requests[data_item].address, wait_cycles));
-            end
-          end
-        end
-        error_first = 1'b0;
-        error_early = 1'b0;
-        wait_cycles = 0;
-        if (address_item >= 0) begin
-          ahb_accept_cycle.push_back(cycle);
-        end
-        if (data_item >= 0 || address_item >= 0) begin
-          data_item = address_item;
-          if (address_item >= 0) begin
-            address_item = (next_item < ahb_requests.size()) ? next_item : -1;
-            next_item++;
-          end
-        end
-        if (data_item < 0 && address_item < 0) begin
-          break;
-        end
-      end else begin
-        if (data_item >= 0) begin
-          if (ahb_hresp) begin
-            if (wait_cycles == 0) begin
-              error_early = 1'b1;
-            end
-            error_first = 1'b1;
-          end else if (error_first) begin
-            fail("AHB hresp falls inside an error response");
-          end
-        end
-        wait_cycles++;
-        if (wait_cycles > 2000) begin
-          fail("AHB transfer never completes");
-          break;
-        end
-      end
-    end
-    @(negedge clk);
-    ahb_idle_bus();
-    if (rst_n && ahb_hrdata != 32'b0 && ahb_check_timing) begin
-      fail($sformatf("ahb_hrdata %08h after the final cycle of a read", ahb_hrdata));
-    end
-    ahb_busy = 1'b0;
+    ahb_start = 1'b1;
+    wait (!ahb_busy);
   endtask
 
   function automatic ahb_request_t ahb_item(bit write, logic [11:0] address, logic [31:0] wdata);
@@ -681,6 +721,10 @@ module sgm_tb;
   endtask
 
   // stimulus
+  // Loops with a heavy body run over these, because Verilator unrolls a loop
+  // with constant bounds into a copy of its body for every pass.
+  int all_slots[$];
+  int flush_pair_rounds = 12;
   int count_now[REGIONS];
   logic [63:0] push_lanes[$];
   bit used_entries[logic [55:0]];
@@ -786,6 +830,10 @@ module sgm_tb;
         break;
       end
     end
+    // a long quiet spell with both outputs open is a rest point for the model
+    if (quiet >= 100 && !egress_hold && !spill_hold) begin
+      epoch.add_rest();
+    end
   endtask
 
   task automatic clear_counters();
@@ -818,14 +866,21 @@ module sgm_tb;
 
   // Every flit from the first cycle of the FLUSH write's data phase on is
   // behind the marker, and the order of earlier flits still in the input
-  // register or the buffer is free, so the model gets that window.
-  task automatic flush_engine();
+  // register or the buffer is free, so the model gets that window. The write
+  // may be given a cycle for its address phase.
+  task automatic flush_engine(longint address_cycle = -1);
     int lo;
     int hi;
     logic [31:0] status;
     longint start;
     longint accepted;
+    while (cycle < address_cycle - 1) begin
+      @(negedge clk);
+    end
     ahb_write(ADDR_FLUSH, 32'h1);
+    if (address_cycle >= 0 && ahb_accept_cycle[0] != address_cycle) begin
+      fail($sformatf("FLUSH address phase in cycle %0d, not %0d", ahb_accept_cycle[0], address_cycle));
+    end
     accepted = ahb_accept_cycle[0];
     hi = epoch_flit_cycle.size();
     while (hi > 0 && epoch_flit_cycle[hi - 1] > accepted) begin
@@ -854,6 +909,47 @@ module sgm_tb;
       end
     join_none
     flush_engine();
+  endtask
+
+  // Two FLUSH writes with idle bus cycles between them. The second one may
+  // come while the first marker is still pending and then adds no marker, so
+  // the model may place it as far back as the first.
+  task automatic flush_pair(int idle_cycles);
+    int hi[2];
+    longint accepted[2];
+    logic [31:0] status;
+    longint start;
+    ahb_request_t item;
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_item(1'b1, ADDR_FLUSH, 32'h1));
+    for (int k = 0; k < idle_cycles; k++) begin
+      item = ahb_item(1'b0, ADDR_STATUS, 32'b0);
+      item.trans = HTRANS_IDLE;
+      ahb_requests.push_back(item);
+    end
+    ahb_requests.push_back(ahb_item(1'b1, ADDR_FLUSH, 32'h1));
+    ahb_execute();
+    if (ahb_responses.size() != idle_cycles + 2 || ahb_responses[0].error || ahb_responses[idle_cycles + 1].error) begin
+      fail($sformatf("two FLUSH writes %0d idle cycles apart not both taken", idle_cycles));
+    end
+    accepted[0] = ahb_accept_cycle[0];
+    accepted[1] = ahb_accept_cycle[idle_cycles + 1];
+    for (int w = 0; w < 2; w++) begin
+      hi[w] = epoch_flit_cycle.size();
+      while (hi[w] > 0 && epoch_flit_cycle[hi[w] - 1] > accepted[w]) begin
+        hi[w]--;
+      end
+    end
+    start = cycle;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      if (cycle - start > 5000) begin
+        fail("flush stays pending");
+        break;
+      end
+    end while (status[1]);
+    epoch.add_flush(hi[0] - INGRESS_CREDITS - 2, hi[0]);
+    epoch.add_flush(hi[0] - INGRESS_CREDITS - 2, hi[1]);
   endtask
 
   // reset at a random phase, held for the given number of cycles
@@ -983,8 +1079,13 @@ module sgm_tb;
           if (sgm_macro_trace_pkg::slab_writes[w].address == row_of(lane_index(lanes[m]))
               && (sgm_macro_trace_pkg::slab_writes[w].data[31:0] == lane_value(lanes[m])
                   || sgm_macro_trace_pkg::slab_writes[w].data[63:32] == lane_value(lanes[m]))
-              && edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ns) > capture) begin
-            raw = int'(edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ns) - capture);
+              && edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ps) > capture) begin
+            raw = int'(edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ps) - capture);
+            if (k < 2) begin
+              note($sformatf("%s: taken at ingress at edge %0d, slab row %02h written at edge %0d", lane_text(lanes[m]),
+                             capture, sgm_macro_trace_pkg::slab_writes[w].address,
+                             edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ps)));
+            end
             break;
           end
         end
@@ -1253,7 +1354,8 @@ module sgm_tb;
   endfunction
 
   // Reset: credits outstanding on both links, a cut in mid-traffic with an
-  // access in the first cycle after it, live slots, and a cut in compaction.
+  // access in the first cycle after it, live slots, a cut in compaction, and
+  // a reset in test mode on scan_clk.
   task automatic test_reset();
     logic [31:0] data;
     logic [511:0] stray;
@@ -1389,10 +1491,72 @@ module sgm_tb;
     build_random(100, 0, 4, tags, 0, 10);
     send_lanes(build_lanes);
     drain();
+
+    // a reset and the init sequence on scan_clk, then traffic after a
+    // reset under clk
+    scan_clock_reset();
+    build_random(40, 0, 4, tags, 0, 10);
+    send_lanes(build_lanes);
+    drain();
+  endtask
+
+  // Test mode with scan_en low clocks the engine from scan_clk and bypasses
+  // the reset synchronizer, so a reset and the init sequence run on scan_clk
+  // and the six ingress credits come on it, RESET_SYNC_EDGES edges earlier
+  // than through the synchronizer. The engine must then be reset under clk.
+  task automatic scan_clock_reset();
+    int first;
+    int pulses;
+    int last;
+    drain();
+    scan_clock_run = 1'b1;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    for (int n = 1; n <= RESET_MIN_CYCLES; n++) begin
+      @(negedge scan_clk);
+      if (n >= RESET_SETTLE_EDGES && (egr_valid || spl_valid || ing_credit)) begin
+        fail($sformatf("in reset on scan_clk: egr_valid %b, spl_valid %b, ing_credit %b", egr_valid, spl_valid, ing_credit));
+      end
+    end
+    rst_n = 1'b1;
+    first = -1;
+    pulses = 0;
+    last = -1;
+    for (int n = 1; n <= FIRST_CREDIT_LATEST + 20; n++) begin
+      @(negedge scan_clk);
+      if (egr_valid || spl_valid) begin
+        fail($sformatf("egr_valid %b, spl_valid %b after a reset on scan_clk", egr_valid, spl_valid));
+      end
+      if (ing_credit) begin
+        if (first < 0) begin
+          first = n;
+        end else if (n != last + 1) begin
+          fail($sformatf("ingress credit in scan_clk cycle %0d, not right after the one in cycle %0d", n, last));
+        end
+        pulses++;
+        last = n;
+      end
+    end
+    note($sformatf("test mode: %0d ingress credits on scan_clk, the first in cycle %0d after reset", pulses, first));
+    if (pulses != INGRESS_CREDITS) begin
+      fail($sformatf("%0d ingress credits after a reset on scan_clk, expected %0d", pulses, INGRESS_CREDITS));
+    end else if (first < FIRST_CREDIT_EARLIEST - RESET_SYNC_EDGES || first > FIRST_CREDIT_LATEST - RESET_SYNC_EDGES) begin
+      fail($sformatf("first ingress credit in scan_clk cycle %0d after reset, outside cycles %0d to %0d", first,
+                     FIRST_CREDIT_EARLIEST - RESET_SYNC_EDGES, FIRST_CREDIT_LATEST - RESET_SYNC_EDGES));
+    end
+    rst_n = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    scan_clock_run = 1'b0;
+    reset_engine(RESET_MIN_CYCLES, 1'b0);
+    reset_counts();
+    wait_ready();
   endtask
 
   // Spills: blocks that differ above the slot bits, both lanes at once,
-  // late entries, close order, count changes and spill back-pressure.
+  // late entries, close order, count changes, spill back-pressure and the
+  // round robin across slices.
   task automatic test_spill();
     int unsigned a;
     int unsigned b;
@@ -1592,6 +1756,52 @@ module sgm_tb;
     lanes.push_back(close(blk, 1));
     send_lanes(lanes);
     drain();
+
+    // Closes of another block on every slot right behind the blocks that
+    // complete there. Those that reach the slot lookup before the compactor
+    // has freed the slot must spill, and the later ones open the new block.
+    build_lanes.delete();
+    for (int k = 0; k < SLAB_SLOTS * SLICES; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        build_lanes.push_back(entry(make_index(k % SLICES, k / SLICES, 12, 20 * i + k % SLICES), normal_value()));
+      end
+      build_lanes.push_back(close(make_block(k % SLICES, k / SLICES, 12), 0));
+      build_lanes.push_back(close(make_block(k % SLICES, k / SLICES, 12), 1));
+    end
+    for (int k = 0; k < SLAB_SLOTS * SLICES; k++) begin
+      build_lanes.push_back(close(make_block(k % SLICES, k / SLICES, 13), 0));
+      build_lanes.push_back(close(make_block(k % SLICES, k / SLICES, 13), 1));
+    end
+    send_lanes(build_lanes);
+    drain();
+
+    // Close counts up to 24 on every slot, with the closes of a slice in
+    // pairs that go out in one dispatch, then one at a time, so that every
+    // row's count is written from lane 1 and then from lane 0. Four slots take
+    // turns, so that each lookup reads the count from its row and not from
+    // the write of the cycle before.
+    set_count(1, 24);
+    for (int variant = 0; variant < 2; variant++) begin
+      // flits in turn: an entry for each slice, then 24 flits of closes
+      build_lanes.delete();
+      for (int k = 0; k < SLAB_SLOTS * 25 * LANES; k++) begin
+        int x;
+        int step;
+        int l;
+        x = 4 * (k / (100 * LANES)) + (k / LANES) % 4;
+        step = (k / (4 * LANES)) % 25;
+        l = k % LANES;
+        if (step == 0) begin
+          build_lanes.push_back(entry(make_index(l, x, 32 + variant, x % BLOCK_INDICES), normal_value()));
+        end else if (variant == 0) begin
+          build_lanes.push_back(close(make_block(l / 2 + 4 * ((step - 1) % 2), x, 32), 2 * ((step - 1) / 2) + l % 2));
+        end else begin
+          build_lanes.push_back(close(make_block(l, x, 33), step - 1));
+        end
+      end
+      send_lanes(build_lanes);
+      drain();
+    end
     set_count(1, 2);
 
     // spill back-pressure: the spill FIFO fills and dispatch waits
@@ -1613,6 +1823,33 @@ module sgm_tb;
     spill_hold = 1'b0;
     drain();
 
+    // Round robin on the spill port. Every slice spills 24 entries while the
+    // port is held, and once it opens every receive buffer stays full, so
+    // the slices must take turns in order, each after the one served last.
+    // The first three words were granted into the output stage while the
+    // port was held, perhaps before every slice had a word waiting.
+    spill_hold = 1'b1;
+    build_lanes.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      build_lanes.push_back(entry(make_index(s, 41, 0, s), normal_value()));
+    end
+    for (int k = 0; k < 24 * SLICES; k++) begin
+      build_lanes.push_back(entry(make_index(k % SLICES, 41, 1, (k / SLICES + k % SLICES) % BLOCK_INDICES), normal_value()));
+    end
+    send_lanes(build_lanes);
+    wait_cycles(400);
+    spill_order.delete();
+    spill_hold = 1'b0;
+    drain();
+    check_round_robin(24);
+    build_lanes.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      build_lanes.push_back(close(make_block(s, 41, 0), 0));
+      build_lanes.push_back(close(make_block(s, 41, 0), 1));
+    end
+    send_lanes(build_lanes);
+    drain();
+
     // random ready on the spill port
     spill_ready_percent = 25;
     tags = '{0, 1, 2, 3};
@@ -1622,8 +1859,43 @@ module sgm_tb;
     spill_ready_percent = 100;
   endtask
 
-  // Flush: at rest, in traffic, in compaction, a stranded slot, and a FLUSH
-  // write without its bit
+  // Slice order of the words taken on the spill port since spill_order was
+  // emptied, each slice with the given number of words. From the fourth word
+  // on, while at least three slices have words left, each word must come
+  // from the next slice after the one before that still has words left.
+  function automatic void check_round_robin(int words);
+    int left[SLICES];
+    int expected;
+    int active;
+    for (int s = 0; s < SLICES; s++) begin
+      left[s] = words;
+    end
+    if (spill_order.size() != SLICES * words) begin
+      fail($sformatf("%0d words on the spill port, expected %0d", spill_order.size(), SLICES * words));
+      return;
+    end
+    foreach (spill_order[k]) begin
+      active = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        active += (left[s] > 0);
+      end
+      if (k >= 3 && active >= 3) begin
+        expected = (spill_order[k - 1] + 1) % SLICES;
+        while (left[expected] == 0) begin
+          expected = (expected + 1) % SLICES;
+        end
+        if (spill_order[k] != expected) begin
+          fail($sformatf("spill word %0d from slice %0d after slice %0d, expected slice %0d in round robin",
+                         k, spill_order[k], spill_order[k - 1], expected));
+          return;
+        end
+      end
+      left[spill_order[k]]--;
+    end
+  endfunction
+
+  // Flush: at rest, every slot from each lane, in traffic, in compaction, a
+  // stranded slot, a FLUSH write without its bit, and two markers in flight
   task automatic test_flush();
     int unsigned blk;
     int unsigned other;
@@ -1650,23 +1922,74 @@ module sgm_tb;
       fail($sformatf("flush at rest forced %0d of %0d live blocks", forced_blocks_seen - forced_before, SLICES));
     end
 
-    // every slot of every slice live, with a spill on each, then a flush
-    build_lanes.delete();
-    for (int x = 0; x < SLAB_SLOTS; x++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        build_lanes.push_back(entry(make_index(s, x, 4, x % BLOCK_INDICES), normal_value()));
-        build_lanes.push_back(close(make_block(s, x, 4), 0));
-        build_lanes.push_back(entry(make_index(s, x, 5, s), normal_value()));
+    // Every slot of every slice live, with a spill on each, then a flush.
+    // A flit gives four slices two entries each on neighbouring banks, which
+    // go out in one dispatch, so that each slot is opened from lane 0 in one
+    // round and from lane 1 in the other. Then every slot takes a close and
+    // an entry of another block, which must spill.
+    for (int round = 0; round < 2; round++) begin
+      build_lanes.delete();
+      for (int k = 0; k < SLAB_SLOTS / 2 * SLICES; k++) begin
+        int x;
+        int s;
+        int older;
+        int younger;
+        x = k / SLICES;
+        s = k % SLICES;
+        older = (round == 0) ? x : x + SLAB_SLOTS / 2;
+        younger = (round == 0) ? x + SLAB_SLOTS / 2 : x;
+        build_lanes.push_back(entry(make_index(s, older, 4, 16 * (x % 4) + (2 * x) % 8), normal_value()));
+        build_lanes.push_back(entry(make_index(s, younger, 4, 16 * (x % 4) + (2 * x) % 8 + 1), normal_value()));
+      end
+      send_lanes(build_lanes);
+      build_lanes.delete();
+      for (int k = 0; k < SLAB_SLOTS * 2 * SLICES; k++) begin
+        int x;
+        int s;
+        x = k / (2 * SLICES);
+        s = k % SLICES;
+        if (k % (2 * SLICES) < SLICES) begin
+          build_lanes.push_back(close(make_block(s, x, 4), 0));
+        end else begin
+          build_lanes.push_back(entry(make_index(s, x, 5 + round, s), normal_value()));
+        end
+      end
+      send_lanes(build_lanes);
+      drain();
+      forced_before = forced_blocks_seen;
+      flush_engine();
+      drain();
+      if (forced_blocks_seen - forced_before != SLICES * SLAB_SLOTS) begin
+        fail($sformatf("flush with every slot live forced %0d of %0d blocks", forced_blocks_seen - forced_before,
+                       SLICES * SLAB_SLOTS));
       end
     end
-    send_lanes(build_lanes);
-    drain();
-    forced_before = forced_blocks_seen;
-    flush_engine();
-    drain();
-    if (forced_blocks_seen - forced_before != SLICES * SLAB_SLOTS) begin
-      fail($sformatf("flush with every slot live forced %0d of %0d blocks", forced_blocks_seen - forced_before,
-                     SLICES * SLAB_SLOTS));
+
+    // A marker in lane 1 beside a message in lane 0, on every slot. Two
+    // entries on one word wait for the word rule, and the FLUSH write is timed
+    // so that its marker joins the second entry in each slice's dispatch
+    // window. The idle engine moves a flit from the ingress buffer two cycles
+    // after it was sent and a marker three cycles after the FLUSH address
+    // phase, so the marker follows the second flit by one cycle.
+    foreach (all_slots[x]) begin
+      longint start;
+      logic [511:0] flit;
+      drain(20);
+      start = cycle + 4;
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 0; k < 4; k++) begin
+          flit[128 * k +: 64] = entry(make_index(4 * half + k, x, 10, 16 * k + x % 8), normal_value());
+          flit[128 * k + 64 +: 64] = entry(make_index(4 * half + k, x, 10, 16 * k + x % 8 + 8), normal_value());
+        end
+        send_flit(flit, start + half);
+      end
+      forced_before = forced_blocks_seen;
+      flush_engine(start + 1);
+      drain(20);
+      if (forced_blocks_seen - forced_before != SLICES) begin
+        fail($sformatf("marker beside entries on slot %0d forced %0d of %0d blocks", x, forced_blocks_seen - forced_before,
+                       SLICES));
+      end
     end
 
     // the same blocks again start from zero
@@ -1763,6 +2086,8 @@ module sgm_tb;
       flush_under_spill_hold($urandom_range(20, 80));
       drain();
     end
+    flush_engine();
+    drain();
 
     // a block whose closes spilled strands its slot until a flush
     blk = make_block(2, 50, 0);
@@ -1813,6 +2138,28 @@ module sgm_tb;
     flush_engine();
     flush_engine();
     drain();
+
+    // Two markers in flight. FLUSH writes fall into a stream of entries for
+    // free slots, so that a slice takes a marker, then new blocks, then the
+    // second marker a few cycles later. The older marker must leave the slots
+    // that the younger one has forced until the younger one has passed W.
+    // Each flit takes lower slots than the one before, because the compactor
+    // serves the lowest ready slot first, and the block opened just ahead of
+    // the younger marker is then the first one read. The same slots are used
+    // again in each round, so a late write would also show in the next block.
+    for (int round = 0; round < flush_pair_rounds; round++) begin
+      build_lanes.delete();
+      for (int k = 0; k < 20 * LANES; k++) begin
+        build_lanes.push_back(entry(make_index(k % LANES, 19 - k / LANES, round % 3, $urandom_range(0, BLOCK_INDICES - 1)),
+                                    normal_value()));
+      end
+      send_lanes(build_lanes);
+      wait_cycles(2 + round % 4);
+      flush_pair(round % 5);
+      drain();
+      flush_engine();
+      drain();
+    end
   endtask
 
   // one or two flits at exact times into an idle engine
@@ -1973,6 +2320,15 @@ module sgm_tb;
     ahb_expect(ADDR_INGRESS_STALL, 32'd0, "INGRESS_STALL after reset");
     ahb_expect(ADDR_EGRESS_STALL, 32'd0, "EGRESS_STALL after reset");
     ahb_expect(ADDR_RESERVED_KIND, 32'd0, "RESERVED_KIND after reset");
+
+    // idle bits while slices 1, 4 and 6 hold a live block
+    send_lanes('{entry(make_index(1, 20, 0, 3), normal_value()), entry(make_index(4, 20, 0, 5), normal_value()),
+                 entry(make_index(6, 21, 0, 7), normal_value())});
+    drain();
+    ahb_expect(ADDR_STATUS, 32'h0001AD01, "STATUS with live blocks in slices 1, 4 and 6");
+    send_lanes('{close(make_block(1, 20, 0), 0), close(make_block(4, 20, 0), 0), close(make_block(6, 21, 0), 0)});
+    drain();
+    ahb_expect(ADDR_STATUS, 32'h0001FF01, "STATUS after those blocks closed");
 
     // count table, every region
     drain(20);
@@ -2233,45 +2589,64 @@ module sgm_tb;
   endtask
 
   // Stride-8 traffic at full rate keeps bank 3 busy in every slice while a
-  // block completes, and that block must still leave within the bound.
+  // block completes, and that block must still leave within the bound. Each
+  // slice takes its turn with the target block, because a hold in any slice
+  // stops ingress and so also frees the banks of the others. The blocks of
+  // the traffic stay live through all turns and close at the end.
   task automatic test_stride8();
     int unsigned target;
-    int position;
     int target_flit;
     longint close_cycle;
     longint taken;
+    longint taken_max;
     int unsigned blocks[$];
     int offsets[$];
     set_all_counts(2);
     compaction_without_hold();
-    target = make_block(3, 10, 0);
-    build_lanes.delete();
-    full_block(target, 0);
-    send_lanes(build_lanes);
-    drain();
-
-    build_lanes.delete();
-    for (int slot = 11; slot < SLAB_SLOTS; slot++) begin
+    for (int slot = 11; slot < 43; slot++) begin
       for (int s = 0; s < SLICES; s++) begin
         blocks.push_back(make_block(s, slot, 0));
       end
     end
-    position = -1;
     offsets = '{3, 19, 35, 51, 11, 27, 43, 59};
-    for (int round = 0; round < 2; round++) begin
+    taken_max = 0;
+    for (int turn = 0; turn < SLICES; turn++) begin
+      target = make_block(turn, 10, 0);
+      build_lanes.delete();
+      full_block(target, 0);
+      send_lanes(build_lanes);
+      drain();
+
+      build_lanes.delete();
+      target_flit = -1;
       foreach (offsets[k]) begin
         foreach (blocks[b]) begin
-          if (round == 0 && k == 2 && b == 0) begin
-            position = build_lanes.size();
+          if (k == 1 && b == 0) begin
+            target_flit = epoch.flits.size() + build_lanes.size() / LANES;
             build_lanes.push_back(close(target, 1));
           end
           build_lanes.push_back(entry({blocks[b][17:0], 6'(offsets[k])}, normal_value()));
         end
       end
+      send_lanes(build_lanes);
+      drain();
+      close_cycle = epoch_flit_cycle[target_flit];
+      if (!block_last_cycle.exists(target)) begin
+        fail($sformatf("block %05h never leaves under stride-8 traffic", target));
+        continue;
+      end
+      taken = block_last_cycle[target] - close_cycle;
+      if (taken > taken_max) begin
+        taken_max = taken;
+      end
+      note($sformatf("block %05h: last close taken at cycle %0d, last lane out at cycle %0d; stride-8 traffic ran until cycle %0d",
+                     target, close_cycle, block_last_cycle[target], epoch_flit_cycle[epoch_flit_cycle.size() - 1]));
+      if (taken > STRIDE8_BOUND_CYCLES) begin
+        fail($sformatf("block %05h took %0d cycles from its last close to egress under stride-8 traffic, bound %0d",
+                       target, taken, STRIDE8_BOUND_CYCLES));
+      end
     end
-    target_flit = epoch.flits.size() + position / LANES;
-    send_lanes(build_lanes);
-    wait_sent();
+    $display("FIGURE stride8_completion_cycles %0d", taken_max);
     build_lanes.delete();
     foreach (blocks[b]) begin
       build_lanes.push_back(close(blocks[b], 0));
@@ -2279,19 +2654,6 @@ module sgm_tb;
     end
     send_lanes(build_lanes);
     drain();
-    close_cycle = epoch_flit_cycle[target_flit];
-    if (!block_last_cycle.exists(target)) begin
-      fail($sformatf("block %05h never leaves under stride-8 traffic", target));
-    end else begin
-      taken = block_last_cycle[target] - close_cycle;
-      note($sformatf("block %05h: last close taken at cycle %0d, last lane out at cycle %0d; stride-8 traffic ran until cycle %0d",
-                     target, close_cycle, block_last_cycle[target], epoch_flit_cycle[epoch_flit_cycle.size() - 1]));
-      $display("FIGURE stride8_completion_cycles %0d", taken);
-      if (taken > STRIDE8_BOUND_CYCLES) begin
-        fail($sformatf("block %05h took %0d cycles from its last close to egress under stride-8 traffic, bound %0d",
-                       target, taken, STRIDE8_BOUND_CYCLES));
-      end
-    end
   endtask
 
   // A block compacts while one entry every four cycles uses bank 3 of its
@@ -2333,8 +2695,8 @@ module sgm_tb;
         if (sgm_macro_trace_pkg::slab_writes[w].address == row_of(lane_index(stream[k]))
             && (sgm_macro_trace_pkg::slab_writes[w].data[31:0] == lane_value(stream[k])
                 || sgm_macro_trace_pkg::slab_writes[w].data[63:32] == lane_value(stream[k]))
-            && edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ns) > capture[k]) begin
-          latency = int'(edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ns) - capture[k]);
+            && edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ps) > capture[k]) begin
+          latency = int'(edge_of(sgm_macro_trace_pkg::slab_writes[w].time_ps) - capture[k]);
           break;
         end
       end
@@ -2344,6 +2706,10 @@ module sgm_tb;
         idle_latency = latency;
       end else if (latency != idle_latency) begin
         delayed++;
+        if (delayed <= 4) begin
+          note($sformatf("entry %0d (%s) captured at %0d: written %0d edges after capture, not %0d", k,
+                         lane_text(stream[k]), capture[k], latency, idle_latency));
+        end
       end
     end
     sgm_macro_trace_pkg::slab_writes.delete();
@@ -2453,6 +2819,9 @@ module sgm_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    for (int x = 0; x < SLAB_SLOTS; x++) begin
+      all_slots.push_back(x);
+    end
     start_epoch();
     wait_cycles(RESET_MIN_CYCLES + 2);
     rst_n = 1'b1;

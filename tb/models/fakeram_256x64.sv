@@ -8,6 +8,15 @@ module fakeram_256x64 (
   input logic ce_in
 );
 
+  // Time of this event in picoseconds. $realtime goes through a real
+  // variable, because Verilator 5.046 gives it in whole time units inside a
+  // cast or an assignment pattern.
+  function automatic longint picoseconds();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   logic [63:0] memory [0:255];
 
   // unknown contents until written
@@ -23,7 +32,7 @@ module fakeram_256x64 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
         if (sgm_macro_trace_pkg::record_slab_writes) begin
-          sgm_macro_trace_pkg::slab_writes.push_back('{$realtime, addr_in, wd_in});
+          sgm_macro_trace_pkg::slab_writes.push_back('{picoseconds(), addr_in, wd_in});
         end
       end
       rd_out <= memory[addr_in];

@@ -12,6 +12,15 @@ module fakeregfile_64x64 (
   input logic [63:0] wmask_in
 );
 
+  // Time of this event in picoseconds. $realtime goes through a real
+  // variable, because Verilator 5.046 gives it in whole time units inside a
+  // cast or an assignment pattern.
+  function automatic longint picoseconds();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   logic [63:0] memory [0:63];
 
   // unknown contents until written
@@ -26,7 +35,7 @@ module fakeregfile_64x64 (
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       if (sgm_macro_trace_pkg::record_bitmap_writes) begin
-        sgm_macro_trace_pkg::bitmap_writes.push_back('{$realtime, waddr_in, wdata_in, wmask_in});
+        sgm_macro_trace_pkg::bitmap_writes.push_back('{picoseconds(), waddr_in, wdata_in, wmask_in});
       end
     end
   end

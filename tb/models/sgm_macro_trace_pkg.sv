@@ -1,14 +1,15 @@
 // Write events of the macro models, for the testbench
 package sgm_macro_trace_pkg;
 
+  // times in whole picoseconds
   typedef struct {
-    realtime time_ns;
+    longint time_ps;
     logic [7:0] address;
     logic [63:0] data;
   } slab_write_t;
 
   typedef struct {
-    realtime time_ns;
+    longint time_ps;
     logic [5:0] address;
     logic [63:0] data;
     logic [63:0] mask;
