@@ -32,6 +32,11 @@ estimate_parasitics -global_routing
 report_stage "global route, before repair"
 
 # Repair on the global routes' parasitics
+#
+# At the top this round found 8,611 hold misses and had not finished the first
+# iteration after 30 minutes, since every buffer reroutes its nets. The first pass
+# therefore goes on with the clock tree stage's repair (route(repair) 0).
+if {$route(repair)} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
@@ -41,6 +46,7 @@ detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+}
 
 # Antennas
 #
@@ -64,8 +70,12 @@ foreach corner [sta::scenes] {
   foreach side {max min} {
     set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
     if {$slack < $route(worst_slack_to_detail)} {
-      error [format "route: %s %s slack %.1f ps at global route, below %.1f ps: no detailed routing" \
+      set message [format "route: %s %s slack %.1f ps at global route, below %.1f ps" \
         $corner $side $slack $route(worst_slack_to_detail)]
+      if {$route(gate)} {
+        error "$message: no detailed routing"
+      }
+      puts "$message: detailed routing all the same, for a first pass to GDS"
     }
   }
 }

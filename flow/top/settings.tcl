@@ -84,6 +84,11 @@ set cts(hold_buffer_percent) 60
 set route(adjustment) {M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 set route(worst_slack_to_detail) -20
 
+# The first full pass goes to GDS however dirty, so that every miss is known: no repair
+# at global route, and the slack gate above only reports
+set route(repair) 0
+set route(gate) 0
+
 # Fill
 set finish(fillers) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
