@@ -105,3 +105,12 @@ if {$mode eq "flow"} {
   # on scan_clk, so the flow takes setup on those paths out.
   set_false_path -setup -from [get_ports rst_n] -to [all_registers -data_pins]
 }
+
+# Slices' clock before the tree is built
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  # A slice's Liberty view holds its own clock tree, about 350 ps at SS, in every arc,
+  # and the top's tree delivers each slice's clock pin that much before the top's
+  # registers. With an ideal clock the pins get that lead as a latency, so that
+  # placement sees the slice's paths as the built tree will time them.
+  set_clock_latency -350 [get_pins u_slice_*/clk]
+}

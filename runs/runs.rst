@@ -141,6 +141,36 @@ dash means the run did not reach that figure.
      - -
      - -
      - `Top global routing`_
+   * - top, 54.8 um strip: placement
+     - sgm_top
+     - detailed placement, scan stitched
+     - -86.3
+     - -162.5
+     - -
+     - -
+     - -
+     - 31.9% of the strip at the floorplan
+     - `Top with the deeper strip`_
+   * - top, 54.8 um strip: clock tree
+     - sgm_top
+     - clock tree, repair
+     - -7.4
+     - -35.4
+     - -141.9 (SS), -103.4 (FF)
+     - -
+     - -
+     - 11,338 hold buffers
+     - `Top with the deeper strip`_
+   * - top, 54.8 um strip: global route
+     - sgm_top
+     - global route, repair stopped
+     - -229.2
+     - -6,458.1
+     - -173.6 (SS), -146.5 (FF)
+     - 0
+     - -
+     - -
+     - `Top with the deeper strip`_
 
 Slice synthesis and slots
 =========================
@@ -450,3 +480,64 @@ it was stopped. A probe of one iteration, with the clock nets' double-spacing ru
 The overflow lies in the strip, on M2 to M4, where 58,600 cells (8,159 of them hold buffers) had
 taken the 35 um strip to about 63%. The strip is now sized for 32% at the floorplan, 54.8 um
 deep, and the die is 616.4 by 359.4 um.
+
+Top with the deeper strip
+=========================
+
+The top was placed again with the strip at 54.8 um (32% at the floorplan), on the same netlist and
+slice abstract, then given its clock tree (``make top-cts``, eight threads).
+
+Placement: every functional path met; the three worst endpoints are ``scan_out`` pins fed from
+``u_slice_7`` and ``u_slice_6`` (-86.3, -71.5 and -4.7 ps), for the reason given in `Spill grant
+and top placement`_. The floorplan and scan check (``make check-top-floorplan``) passed: 31.9% of
+the strip, 16 chains of 1,208 to 1,212 top flops, each through one slice chain behind its lockup
+latch.
+
+Clock tree: the top's flops came 343 ps after the mux before balancing and the slices' flops 457
+ps (trunk, and 347 ps inside); four delay buffers at the root brought the top's to 450.9 ps.
+Insertion 811 ps at SS, 504 ps at FF. Repair: setup -7.4 ps at SS, 11,338 hold buffers, and hold
+misses left only at input ports (-141.9 ps at SS, ``ahb_hwdata``, ``ahb_haddr``, ``ing_data``),
+whose registers are clocked after the mean arrival.
+
+Global routing then had no overflow (M2 29%, M3 27%, M4 31%, M7 2.7% used). With the global
+routes' parasitics the clock grew to 1,104 ps of insertion at SS with 400 ps of spread, and
+setup fell to -229.2 ps, hold to -173.6 ps. The repair round at global route found 8,611 hold
+misses and had not finished its first iteration after 30 minutes, since every buffer reroutes its
+nets; it was stopped. The first pass goes on to GDS without repair at global route
+(``route(repair)`` and ``route(gate)`` in flow/top/settings.tcl), so that sign-off lists every
+miss. The clock tree's spread is the first thing to fix: most of it is the difference between the
+placement estimate of the clock wires and their global routes.
+
+The slices' clock lead at placement
+-----------------------------------
+
+A slice's Liberty view carries its own clock tree in every arc, so with an ideal clock at the top
+its outputs look 350 ps late and its inputs 350 ps early. The flow's mode now gives the slices'
+clock pins a latency of -350 ps until the tree is built (constraints/sgm_top.sdc), which is how
+the built tree times them. Timed so on the same placement (not placed again), the worst paths
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst slack (ps)
+     - Failing
+   * - ``u_slice_7`` ``cfg_addr``, ``cfg_data``, ``cfg_valid``
+     - -180.8
+     - 13
+   * - ``u_slice_6`` ``cfg_*``
+     - -124.7
+     - 13
+   * - every slice's ``scan_in`` (lockup latch, half a cycle)
+     - -12.3
+     - 16
+   * - everything else, ``scan_out`` included
+     - met
+     - 0
+
+The count-table writes leave the AHB unit at the west end of the strip and reach the far slices'
+pins, about 800 um of route, in one cycle. The next placement is driven by this model. The fix is
+a register stage on the configuration bus near the slices, which moves a count-table write one
+cycle later and so needs the interface's statement of when a write takes effect to be checked
+first.
