@@ -128,6 +128,7 @@ detailed_placement -max_displacement $place(max_displacement)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/sgm_top.sdc
+unset_clock_latency [get_pins u_slice_*/$pins(clock_port)]
 
 # The flow's mode leaves test_mode free, and its data arrival through the clock mux
 # would stand in for the clock's at every register, so it is held at 0 meanwhile
