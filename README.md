@@ -27,14 +27,16 @@ used); the slice's sign-off figures are those recorded in runs/signoff.csv.
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
 | Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,548 (50,733 with buffers and the slices) | top synthesis | met |
 | Slice placed setup slack at SS, ideal clock | trial target -56 ps | +92.5 ps | slice full pass | met |
-| Top placed setup slack at SS, ideal clock | trial target -56 ps | functional paths met; -86.3 ps on slice `scan_out` to port | top placement, 54.8 um strip | open |
+| Top placed setup slack at SS, ideal clock | trial target -56 ps | -180.8 ps with the slices' clock lead modelled (count-table bus to the far slices); functional paths otherwise met | top placement, 54.8 um strip; the slices' clock lead at placement | open |
 | Slice setup and hold, extracted, every corner and mode | no negative slack | +20.1 ps setup (SS), +10.4 ps hold (FF) | slice sign-off run | met |
 | Slice DRC and LVS with the kit's decks | clean | clean | slice sign-off run | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 1.047% VDD, 1.384% VSS | slice sign-off run | open |
 | Insertion delay inside a slice (plan) | 220 ps | 356 ps at SS | slice full pass | open |
 | Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | not yet measured on a routed top | | open |
 | Top setup, hold, DRC, LVS, IR | sign-off | not yet routed | | open |
-| SLVT share | at most 35% of cells | slice 25.4% synthesized; top 0% synthesized | make check-slvt | met |
+| SLVT share | at most 35% of cells | slice 25.4% synthesized, 17.0% final; top 0% synthesized | make check-slvt | met |
+| Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits, none wrong | make scan-sim-slice | met |
+| No control output unknown after reset (four-state) | none | none on the RTL and the synthesized netlists | make sim-fourstate, sim-fourstate-synth | met |
 
 ## What is closed and what is open
 
@@ -48,12 +50,17 @@ Open (each stands in signoff/pending with its figure, or below):
 - The slice's static IR drop is over its share (signoff/pending). Its clock insertion, 356 ps at
   SS, is over the plan's 220 ps inside a slice, so the flat limit of 595 ps cannot be met with the
   top's trunk.
-- The top is placed and has a clock tree, but is not yet routed: its first global route, with a
-  35 um strip, overflowed on M2 to M4, and the strip is now 54.8 um deep (runs/runs.rst, Top
-  global routing). No sign-off run of the top has been made, so the top's timing, DRC, LVS and IR
-  drop, the flat timing and clock checks and the IR sum are not yet judged.
-- The top's port registers for AHB sit about 100 ps after the clock's mean arrival, which left
-  hold misses at those inputs after repair (runs/runs.rst, Top clock tree).
+- The top is placed, has its clock tree and was globally routed with no overflow on a 54.8 um
+  strip (the first, 35 um strip overflowed on M2 to M4), but its first pass goes to detailed
+  routing without repair: at global route setup is -229.2 ps and hold -173.6 ps, with 1,104 ps of
+  insertion and 400 ps of spread at SS (runs/runs.rst, Top with the deeper strip). No sign-off
+  run of the top has been made, so the top's timing, DRC, LVS and IR drop, the flat timing and
+  clock checks and the IR sum are not yet judged.
+- The top's clock tree is the first thing to fix: its spread grows from 262 ps with placement
+  parasitics to 400 ps with the global routes', and the port registers for AHB and ingress sit
+  100 ps after the mean arrival, which left hold misses at those inputs.
+- The count-table bus from the AHB unit to the far slices misses by up to 180.8 ps once the
+  slices' clock lead is modelled; a register stage near the slices is the planned RTL change.
 - RTL freeze has not been declared.
 
 ## Using the repository
