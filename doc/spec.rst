@@ -218,7 +218,10 @@ AHB unit and counters
 ---------------------
 
 The AHB unit serves word transfers with one wait state. It keeps a copy of the count table for
-reads and sends each count write to all slices over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``.
+reads and sends each count write to all slices over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``,
+through a register stage beside each slice. The stage costs a count write one cycle. A close that
+enters on ingress after the write's data phase still reaches its slot lookup two or more cycles
+after the new count, so the interface's rule for writes while blocks are live holds.
 A write to ``FLUSH`` sets a pending marker for the distributor. The counters are 32 bits wide
 and saturate. The register map is in the interface specification.
 
@@ -1051,6 +1054,17 @@ row"). Two changes came after the trial netlist, each called for by a run:
      - top placement: the one-cycle grant and 8:1 select missed by 232.5 ps
    * - each ingress row has a clock gate for each lane
      - top clock tree: rows of 464 flops behind one gate came 115 ps late, with 350 um leaf wires
+
+After the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - a register stage on the count-table bus beside each slice
+     - top placement timed with the slices' clock lead: the bus from the AHB unit to the far
+       slices missed by 180.8 ps
 
 The slice's sign-off run and the top's placement and clock tree call for no further RTL change:
 what stands open there is the slice's grid, the clock insertion and the top's routing. A later

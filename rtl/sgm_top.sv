@@ -90,6 +90,9 @@ module sgm_top
   logic                     cfg_valid;
   logic [3:0]               cfg_addr;
   logic [7:0]               cfg_data;
+  logic [SLICES-1:0]        slice_cfg_valid;
+  logic [4*SLICES-1:0]      slice_cfg_addr;
+  logic [8*SLICES-1:0]      slice_cfg_data;
   logic [2*SLICES-1:0]      evt_spill;
   logic [SLICES-1:0]        idle;
   logic [SLICES-1:0]        init_done;
@@ -193,6 +196,22 @@ module sgm_top
 
     (* keep *) always_ff @(posedge clk_root) begin
       queue_rst_n <= rst_sync_n;
+    end
+
+    // Count-table writes get a register stage beside each slice, since the bus from
+    // the AHB unit at the west end of the strip missed the cycle to the far slices by
+    // 180 ps. The copies are kept apart, so that synthesis does not merge them.
+    (* keep *) always_ff @(posedge clk_root) begin
+      if (!queue_rst_n) begin
+        slice_cfg_valid[s] <= 1'b0;
+      end else begin
+        slice_cfg_valid[s] <= cfg_valid;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk_root) begin
+      slice_cfg_addr[4*s +: 4] <= cfg_addr;
+      slice_cfg_data[8*s +: 8] <= cfg_data;
     end
 
     sgm_slice_queue u_queue (
@@ -311,9 +330,9 @@ module sgm_top
     .spill_valid(spill_valid[0]),
     .spill_lane(spill_lane[0*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[0]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[0]),
+    .cfg_addr(slice_cfg_addr[0 +: 4]),
+    .cfg_data(slice_cfg_data[0 +: 8]),
     .evt_spill(evt_spill[1:0]),
     .idle(idle[0]),
     .init_done(init_done[0])
@@ -337,9 +356,9 @@ module sgm_top
     .spill_valid(spill_valid[1]),
     .spill_lane(spill_lane[1*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[1]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[1]),
+    .cfg_addr(slice_cfg_addr[4 +: 4]),
+    .cfg_data(slice_cfg_data[8 +: 8]),
     .evt_spill(evt_spill[3:2]),
     .idle(idle[1]),
     .init_done(init_done[1])
@@ -363,9 +382,9 @@ module sgm_top
     .spill_valid(spill_valid[2]),
     .spill_lane(spill_lane[2*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[2]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[2]),
+    .cfg_addr(slice_cfg_addr[8 +: 4]),
+    .cfg_data(slice_cfg_data[16 +: 8]),
     .evt_spill(evt_spill[5:4]),
     .idle(idle[2]),
     .init_done(init_done[2])
@@ -389,9 +408,9 @@ module sgm_top
     .spill_valid(spill_valid[3]),
     .spill_lane(spill_lane[3*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[3]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[3]),
+    .cfg_addr(slice_cfg_addr[12 +: 4]),
+    .cfg_data(slice_cfg_data[24 +: 8]),
     .evt_spill(evt_spill[7:6]),
     .idle(idle[3]),
     .init_done(init_done[3])
@@ -415,9 +434,9 @@ module sgm_top
     .spill_valid(spill_valid[4]),
     .spill_lane(spill_lane[4*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[4]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[4]),
+    .cfg_addr(slice_cfg_addr[16 +: 4]),
+    .cfg_data(slice_cfg_data[32 +: 8]),
     .evt_spill(evt_spill[9:8]),
     .idle(idle[4]),
     .init_done(init_done[4])
@@ -441,9 +460,9 @@ module sgm_top
     .spill_valid(spill_valid[5]),
     .spill_lane(spill_lane[5*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[5]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[5]),
+    .cfg_addr(slice_cfg_addr[20 +: 4]),
+    .cfg_data(slice_cfg_data[40 +: 8]),
     .evt_spill(evt_spill[11:10]),
     .idle(idle[5]),
     .init_done(init_done[5])
@@ -467,9 +486,9 @@ module sgm_top
     .spill_valid(spill_valid[6]),
     .spill_lane(spill_lane[6*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[6]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[6]),
+    .cfg_addr(slice_cfg_addr[24 +: 4]),
+    .cfg_data(slice_cfg_data[48 +: 8]),
     .evt_spill(evt_spill[13:12]),
     .idle(idle[6]),
     .init_done(init_done[6])
@@ -493,9 +512,9 @@ module sgm_top
     .spill_valid(spill_valid[7]),
     .spill_lane(spill_lane[7*LANE_W +: LANE_W]),
     .spill_credit(spill_credit[7]),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(slice_cfg_valid[7]),
+    .cfg_addr(slice_cfg_addr[28 +: 4]),
+    .cfg_data(slice_cfg_data[56 +: 8]),
     .evt_spill(evt_spill[15:14]),
     .idle(idle[7]),
     .init_done(init_done[7])

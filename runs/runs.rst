@@ -508,6 +508,11 @@ nets; it was stopped. The first pass goes on to GDS without repair at global rou
 miss. The clock tree's spread is the first thing to fix: most of it is the difference between the
 placement estimate of the clock wires and their global routes.
 
+Detailed routing of that database (eight threads) left 36,798 violations after its first pass,
+which took 43 minutes, against 13,555 for the slice. It was still running its second pass when the
+session's work was committed, so the top has no routed database, GDS or sign-off run yet; this run
+was on the netlist before the count-table stage.
+
 The slices' clock lead at placement
 -----------------------------------
 
@@ -537,7 +542,9 @@ change:
      - 0
 
 The count-table writes leave the AHB unit at the west end of the strip and reach the far slices'
-pins, about 800 um of route, in one cycle. The next placement is driven by this model. The fix is
-a register stage on the configuration bus near the slices, which moves a count-table write one
-cycle later and so needs the interface's statement of when a write takes effect to be checked
-first.
+pins, about 800 um of route, in one cycle. The next placement is driven by this model. The bus
+now has a register stage beside each slice (rtl/sgm_top.sv), which moves a count write one cycle
+later; a close that enters on ingress after the write's data phase still meets the new count two
+or more cycles after it applies. The bench's twelve runs passed on it unchanged (``--only
+design,bench``), and top synthesis gave 46,778 cells once buffers and ties are left aside (50,933
+with them and the slices). The top has not been placed with it.

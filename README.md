@@ -25,7 +25,7 @@ used); the slice's sign-off figures are those recorded in runs/signoff.csv.
 | Update latency, slice port to slab write | at most 9 cycles | 6 | slice sign-off run, bench test=workload | met |
 | Withdrawn `fakeram_256x128` in a netlist | none | none in the synthesized netlists and the slice's final one | make check-withdrawn | met |
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
-| Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,548 (50,733 with buffers and the slices) | top synthesis | met |
+| Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
 | Slice placed setup slack at SS, ideal clock | trial target -56 ps | +92.5 ps | slice full pass | met |
 | Top placed setup slack at SS, ideal clock | trial target -56 ps | -180.8 ps with the slices' clock lead modelled (count-table bus to the far slices); functional paths otherwise met | top placement, 54.8 um strip; the slices' clock lead at placement | open |
 | Slice setup and hold, extracted, every corner and mode | no negative slack | +20.1 ps setup (SS), +10.4 ps hold (FF) | slice sign-off run | met |
@@ -39,6 +39,9 @@ used); the slice's sign-off figures are those recorded in runs/signoff.csv.
 | No control output unknown after reset (four-state) | none | none on the RTL and the synthesized netlists | make sim-fourstate, sim-fourstate-synth | met |
 
 ## What is closed and what is open
+
+RTL freeze is declared at commit a749a3d, with one later change (the count-table stage) and its
+reason in the specification.
 
 Closed: the specification and review table (doc/), the throughput and Murphi models, the full RTL
 of both levels, the self-checking bench with its bit-exact reference model, scan stitching at both
@@ -59,9 +62,9 @@ Open (each stands in signoff/pending with its figure, or below):
 - The top's clock tree is the first thing to fix: its spread grows from 262 ps with placement
   parasitics to 400 ps with the global routes', and the port registers for AHB and ingress sit
   100 ps after the mean arrival, which left hold misses at those inputs.
-- The count-table bus from the AHB unit to the far slices misses by up to 180.8 ps once the
-  slices' clock lead is modelled; a register stage near the slices is the planned RTL change.
-- RTL freeze has not been declared.
+- The count-table bus from the AHB unit to the far slices missed by up to 180.8 ps once the
+  slices' clock lead was modelled. It now has a register stage beside each slice (an RTL change
+  after the freeze, with that reason in the specification); the top has not been placed with it.
 
 ## Using the repository
 
