@@ -36,9 +36,9 @@ gates() {
 
 # Function checks: RTL and bench at both levels
 function_checks() {
-  step slice-function signoff_step signoff/sgm_slice.toml --only lock,design,bench,mutants -j 3 \
+  step slice-function signoff_step signoff/sgm_slice.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/ci/signoff/sgm_slice
-  step top-function signoff_step signoff/sgm_top.toml --only lock,design,bench,mutants -j 3 \
+  step top-function signoff_step signoff/sgm_top.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/ci/signoff/sgm_top
 }
 

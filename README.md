@@ -16,8 +16,9 @@ strip", runs/runs.rst).
 
 ## Targets and results
 
-The figures come from the runs named in runs/runs.rst (which says which commit and netlist each
-used); the slice's sign-off figures are those recorded in runs/signoff.csv.
+The figures come from the runs named in runs/runs.rst, which says which commit and netlist each
+used; the slice's sign-off figures are those recorded in runs/signoff.csv. The RTL figures hold
+for main at commit 77b201b, whose bench, coverage and mutant runs gave them again.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -56,7 +57,8 @@ Open (each stands in signoff/pending with its figure, or below):
 - The top is placed, has its clock tree and was globally routed with no overflow on a 54.8 um
   strip (the first, 35 um strip overflowed on M2 to M4), but its first pass goes to detailed
   routing without repair: at global route setup is -229.2 ps and hold -173.6 ps, with 1,104 ps of
-  insertion and 400 ps of spread at SS (runs/runs.rst, Top with the deeper strip). No sign-off
+  insertion and 400 ps of spread at SS (runs/runs.rst, Top with the deeper strip). Its detailed
+  routing left 36,798 violations after the first pass and was stopped in the second. No sign-off
   run of the top has been made, so the top's timing, DRC, LVS and IR drop, the flat timing and
   clock checks and the IR sum are not yet judged.
 - The top's clock tree is the first thing to fix: its spread grows from 262 ps with placement
@@ -74,7 +76,7 @@ the project's sign-off. `rumur` (Debian) is needed for `make model` alone.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite, which .ci/run calls: lock, design, bench and mutants at both levels; the slice through global placement with its gates; early sign-off at both levels; floorplan, withdrawn-shape and SLVT checks and the four-state RTL simulation, each with a failing input |
+| `make test` | the CI suite, which .ci/run calls: lock, design, bench, coverage and mutants at both levels; the slice through global placement with its gates; early sign-off at both levels; floorplan, withdrawn-shape and SLVT checks and the four-state RTL simulation, each with a failing input |
 | `make kit` | the ASAP7 platform copy under build/kit without `fakeram_256x128` |
 | `make slice-place`, `make top-place` | each level through placement; every stage saves its database under build/ and is redone only when its inputs' content changes |
 | `make slice-views`, `make top-final` | each level to GDS; the slice's LEF and one Liberty view a corner |
