@@ -107,7 +107,7 @@ if {$mode eq "flow"} {
 }
 
 # Slices' clock before the tree is built
-if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
   # A slice's Liberty view holds its own clock tree, about 350 ps at SS, in every arc,
   # and the top's tree delivers each slice's clock pin that much before the top's
   # registers. With an ideal clock the pins get that lead as a latency, so that

@@ -11,8 +11,8 @@ slab banks and two `fakeregfile_64x64` bitmaps (80 macros in the engine).
 ![sgm_top after placement](runs/sgm_top_place.png)
 
 The top after placement: the eight slices in a 2 x 4 array above the south strip, 54.8 um deep,
-that holds the top's own logic; repair buffers stand in the channels (run "top placement, 54.8 um
-strip", runs/runs.rst).
+that holds the top's own logic; repair buffers stand in the channels (run "top placement,
+count-table stage", runs/runs.rst).
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ for main at commit 77b201b, whose bench, coverage and mutant runs gave them agai
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
 | Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
 | Slice placed setup slack at SS, ideal clock | trial target -56 ps | +92.5 ps | slice full pass | met |
-| Top placed setup slack at SS, ideal clock | trial target -56 ps | -180.8 ps with the slices' clock lead modelled (count-table bus to the far slices); functional paths otherwise met | top placement, 54.8 um strip; the slices' clock lead at placement | open |
+| Top placed setup slack at SS, ideal clock | trial target -56 ps | -11.2 ps (lockup latches into the slices); functional paths +82.0 ps | top placement, count-table stage | met |
 | Slice setup and hold, extracted, every corner and mode | no negative slack | +20.1 ps setup (SS), +10.4 ps hold (FF) | slice sign-off run | met |
 | Slice DRC and LVS with the kit's decks | clean | clean | slice sign-off run | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 1.047% VDD, 1.384% VSS | slice sign-off run | open |
@@ -66,7 +66,8 @@ Open (each stands in signoff/pending with its figure, or below):
   100 ps after the mean arrival, which left hold misses at those inputs.
 - The count-table bus from the AHB unit to the far slices missed by up to 180.8 ps once the
   slices' clock lead was modelled. It now has a register stage beside each slice (an RTL change
-  after the freeze, with that reason in the specification); the top has not been placed with it.
+  after the freeze, with that reason in the specification), and the top placed with it meets the
+  trial target at -11.2 ps; its clock tree and routing are still to be built.
 
 ## Using the repository
 
