@@ -71,10 +71,12 @@ TOP_SLICE_GDS ?= build/sgm_slice/6_final.gds
 
 .PHONY: top-cts top-route top-final
 
-# Clock tree, with setup and hold repair against it
+# Clock tree, with setup and hold repair against it. The scan chains are taken in the
+# order of the tree's leaves, and the chain list is written again.
 top-cts: top-place
-	$(STAGE) $(TOP_BUILD)/.cts.stamp -i flow/top/cts.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
-	  -i $(TOP_BUILD)/4_place.odb -o $(TOP_BUILD)/5_cts.odb -- \
+	$(STAGE) $(TOP_BUILD)/.cts.stamp -i flow/top/cts.tcl -i scripts/top_scan_reorder.tcl \
+	  -i flow/slice/stage_report.tcl $(TOP_COMMON) -i $(TOP_BUILD)/4_place.odb -o $(TOP_BUILD)/5_cts.odb \
+	  -o $(TOP_BUILD)/scan_chains.txt -- \
 	  env TOP_THREADS=8 $(TOP_RUN) $(TOP_BUILD)/logs/5_cts.log flow/top/cts.tcl
 
 # Global route, repair on its wires, antennas, detailed route

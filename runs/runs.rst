@@ -589,3 +589,80 @@ The latch passes the top's bit to the slice's first flop in half a cycle, which 
 lockup paths are the worst. The func and shift figures come from flow/top/report_timing.tcl run on
 this placement after the slices' lead was extended to those modes (it had applied to the flow's
 mode alone, and the func report then read -142.3 ps on the slices' ``scan_out`` ports).
+
+Top clock tree on the global routes' layers
+===========================================
+
+The earlier tree was read again from its global-route database. Its guides put the trunk's
+nets on M4 and M5, not on M6, whose resistance the estimate had used (11.9 ohm/um against 20.3
+and 19.3):
+
+    clkbuf_trunk_north_clk: M4 312 um
+    clkbuf_trunk_root_clk:  M4 1 um, M5 160 um
+    clkbuf_trunk_3_clk:     M3 5 um, M4 157 um, M5 2 um
+
+With those routes the stages that drive long wires took about twice their estimate (the north
+branch buffer 46.9 to 94.8 ps, the mux 73.3 to 100.3 ps, the last port repeater 50.1 to 106.6
+ps), and one buffer for two slices gave 94 ps of slew at their pins. The top's flops also spread
+over 262 ps before the routes, since the builder balances gated branches against free ones
+coarsely, and every scan link between two leaves needed hold buffers against the skew and the
+derate on their unshared clock path. The clock tree stage (flow/top/cts.tcl) now:
+
+- estimates clock wires with M4's RC, with a buffer every 80 um in the builder's tree;
+- builds the slice trunk with repeaters at most 80 um apart and one buffer beside each slice's pin;
+- balances the top's register leaves against the 95th percentile of their mean arrivals, putting
+  each delay buffer as high in the tree as all the registers below it are early, so that a clock
+  gate moves with its registers;
+- takes each scan chain in the order of the leaves (scripts/top_scan_reorder.tcl), which keeps
+  every chain's flops, ends, length and inversion, and writes the chain list again;
+- repairs slew and capacitance on the new scan links before setup and hold repair, and gives
+  each register pin that still misses hold, with at least 60 ps of setup slack, delay cells of its
+  own.
+
+Placement now also puts a buffer at every switching port (508 inputs, 591 outputs), since sign-off
+wants one there and hold repair adds delay only behind a cell. The top was placed again on the
+slice's final views (``make -o slice-views top-cts TOP_SLICE_VIEWS=final``, eight threads); its
+worst placed slack is +2.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree run
+     - Register leaves (ps)
+     - Setup before, after repair (ps)
+     - Hold endpoints, buffers
+     - What it showed
+   * - leaf balancing, target taken each round
+     - 735 to 848, then 902 to 928
+     - -202.4, -99.4
+     - 21,769, stopped
+     - about 8,100 delay buffers; the target crept 9 ps a round with the leaves that a buffer took
+       past it; the clock gates stayed early and their enables missed setup
+   * - balancing high in the tree, fixed target
+     - 735 to 848, then 815 to 852
+     - -61.6, 0.0
+     - 19,685, stopped
+     - most hold misses are scan links between leaves
+   * - scan chains in leaf order
+     - the same
+     - -250.9, -153.1
+     - 6,732, 13,157
+     - links between leaves 15,720 to 2,453; some new links crossed a leaf's span unbuffered (320
+       ps slew limit broken, setup -153 ps on scan inputs in the flow's mode)
+   * - repair of the new links
+     - the same
+     - -62.8, -0.9
+     - 6,659, 2,325
+     - hold left at 388 register pins behind inputs (-103.8 ps at SS, -83.4 ps at FF)
+   * - delay cells at those pins
+     - the same
+     - -62.8, -1.4
+     - 6,664, 2,324 and 419 delay cells
+     - hold +15.3 ps at SS and -10.0 ps at FF, where two AHB input pins have no setup slack to
+       spare (``ahb_hwdata[0]`` into ``u_ahb_regs/in_error``)
+
+The last run is the one routed. Its insertion is 913.5 ps at SS (the top's latest flop), the
+slices' pins arrive from 641.6 ps, and the top's register leaves lie within 37 ps of each other
+by the estimate. The insertion is far over the flat limit of 595 ps, because the slices' own tree
+takes 347 ps and the top's flops are balanced to it, and because the clock enters at the die's
+corner, 417 um from the mux.

@@ -50,6 +50,22 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Buffers from one point to another, no wire between them longer than the repeater
+# distance; the last stands at the far point, and its output net is returned
+proc trunk_path {name from_x from_y to_x to_y input_net} {
+  global cts dbu
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil(double($length) / ($cts(repeater_distance) * $dbu))))}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set suffix [expr {$index == $count ? "" : "_$index"}]
+    set net [trunk_buffer $name$suffix [expr {$from_x + $fraction * ($to_x - $from_x)}] \
+      [expr {$from_y + $fraction * ($to_y - $from_y)}] $net]
+  }
+  return $net
+}
+
 # Repeaters from the clock port to the mux
 #
 # The builder starts at the mux, which it puts in the middle of the strip, 300 um
@@ -103,21 +119,30 @@ set middle_x [expr {([[lindex $south 1 3] xMax] + [[lindex $south 2 3] xMin]) / 
 set strip_y [expr {[[lindex $south 0 3] yMin] - round($cts(trunk_strip_offset) * $dbu)}]
 set channel_y [expr {($south_top + $north_bottom) / 2}]
 
-set trunk_root [trunk_buffer clkbuf_trunk_root $middle_x [expr {$strip_y - round(4 * $dbu)}] $root_net]
-set south_net [trunk_buffer clkbuf_trunk_south $middle_x $strip_y $trunk_root]
-set north_net [trunk_buffer clkbuf_trunk_north $middle_x $channel_y $trunk_root]
+set root_x $middle_x
+set root_y [expr {$strip_y - round(4 * $dbu)}]
+set trunk_root [trunk_buffer clkbuf_trunk_root $root_x $root_y $root_net]
+set south_net [trunk_path clkbuf_trunk_south $root_x $root_y $middle_x $strip_y $trunk_root]
+set north_net [trunk_path clkbuf_trunk_north $root_x $root_y $middle_x $channel_y $trunk_root]
+
+# Each slice's pin has a buffer of its own beside it, since one buffer for a pair of
+# slices drove 150 um of M4 and gave 94 ps of slew at the pins at global route.
 set leaves {}
+set pair 0
 foreach {row net y} [list $south $south_net $strip_y $north $north_net $channel_y] {
   foreach {first second} $row {
     set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
-    set name clkbuf_trunk_[llength $leaves]
-    set leaf [trunk_buffer $name $x $y $net]
-    [lindex $first 2] connect $leaf
-    [lindex $second 2] connect $leaf
-    lappend leaves $name
+    set pair_net [trunk_path clkbuf_trunk_$pair $middle_x $y $x $y $net]
+    incr pair
+    foreach slice [list $first $second] {
+      lassign $slice pin_x pin_y iterm box
+      set leaf clkbuf_slice_[[$iterm getInst] getName]
+      $iterm connect [trunk_path $leaf $x $y $pin_x [expr {[$box yMin] - round(2 * $dbu)}] $pair_net]
+      lappend leaves $leaf
+    }
   }
 }
-puts "cts: slice trunk with [llength $leaves] leaf buffers"
+puts "cts: slice trunk with [llength $leaves] leaf buffers, one a slice"
 detailed_placement -max_displacement $place(max_displacement)
 
 # Balance the trunk's leaves, then the slices' flops against the top's
@@ -208,6 +233,87 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
   if {$changed == 0} break
 }
 
+# Leaves of the top's register tree
+#
+# The builder balances gated branches against free ones coarsely: its tree spread the
+# top's flops over 150 ps, and sign-off wants the port registers near the mean arrival.
+# Each clock cell whose registers all come early by more than the leaf step against a
+# high percentile of the leaves gets a delay buffer ahead of it, as high in the tree as
+# that holds, so that a clock gate moves with its registers and its enable keeps its
+# time. The target is taken once, since one taken afresh each round crept up with the
+# leaves that a buffer took past it.
+proc clock_cell_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+set leaf_pins {}
+set node_input {}
+set node_parent {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] getName] eq $floorplan(slice_master)} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [clock_cell_input [$driver getInst]] eq ""} {
+    error "cts: [get_full_name $pin] is clocked by no buffer or clock gate"
+  }
+  set leaf [[$driver getInst] getName]
+  dict lappend leaf_pins $leaf $pin
+  set node [$driver getInst]
+  while {![dict exists $node_input [$node getName]]} {
+    set input [clock_cell_input $node]
+    dict set node_input [$node getName] $input
+    set net [$input getNet]
+    set upper [$net getFirstOutput]
+    if {$net eq $root_net || $upper eq "NULL" || [clock_cell_input [$upper getInst]] eq ""} break
+    dict set node_parent [$node getName] [[$upper getInst] getName]
+    set node [$upper getInst]
+  }
+}
+puts "cts: [dict size $leaf_pins] register leaves under [dict size $node_input] clock cells"
+
+for {set round 0} {$round < $cts(leaf_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set gaps {}
+  dict for {leaf sinks} $leaf_pins {
+    dict set gaps $leaf [mean_arrival $sinks]
+  }
+  set sorted [lsort -real [dict values $gaps]]
+  if {$round == 0} {
+    set target [lindex $sorted [expr {int($cts(leaf_percentile) * ([llength $sorted] - 1))}]]
+  }
+
+  # Least gap below each clock cell
+  set least {}
+  dict for {leaf mean} $gaps {
+    set gap [expr {$target - $mean}]
+    set node $leaf
+    while {1} {
+      if {![dict exists $least $node] || [dict get $least $node] > $gap} {
+        dict set least $node $gap
+      }
+      if {![dict exists $node_parent $node]} break
+      set node [dict get $node_parent $node]
+    }
+  }
+  set changed 0
+  dict for {node gap} $least {
+    if {$gap <= $cts(leaf_step)} continue
+    if {[dict exists $node_parent $node] && [dict get $least [dict get $node_parent $node]] > $cts(leaf_step)} continue
+    delay_input [dict get $node_input $node]
+    incr changed
+  }
+  puts [format "cts: register leaf round %d, leaves from %.1f to %.1f ps, target %.1f ps, %d delayed" \
+    $round [lindex $sorted 0] [lindex $sorted end] $target $changed]
+  if {$changed == 0} break
+}
+
 set internal [slice_insertion]
 set register_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 set slice_pins [get_pins -hierarchical u_slice_*/$pins(clock_port)]
@@ -230,6 +336,15 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
   }
 }
 unset_case_analysis [get_ports test_mode]
+
+# Scan links within clock leaves
+source scripts/top_scan_reorder.tcl
+reorder_top_scan $build/scan_chains.txt
+detailed_placement -max_displacement $place(max_displacement)
+
+# Slew and capacitance on the new scan links, some of which now cross a leaf's span
+estimate_parasitics -placement
+repair_design -max_wire_length $place(max_wire_length)
 detailed_placement -max_displacement $place(max_displacement)
 estimate_parasitics -placement
 report_stage "cts, before repair"
@@ -246,6 +361,37 @@ repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 # and variation; the default cap of a fifth of the design stopped repair at 13,500.
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+
+# Hold left at single pins
+#
+# Repair leaves registers behind some inputs early, since a buffer at the input would
+# also delay the input's setup-critical loads (the clock gates' enables). Each pin that
+# still misses hold, and has the setup slack for it, gets delay cells of its own.
+set delay_cell [lindex $cts(hold_cells) end]
+set pin_delays 0
+for {set round 0} {$round < $cts(pin_hold_rounds)} {incr round} {
+  estimate_parasitics -placement
+  set endpoints {}
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max 0] {
+      dict set endpoints [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $endpoints] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $cts(pin_hold_setup_reserve)} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_pin_$pin_delays \
+      -net_name hold_pin_${pin_delays}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr pin_delays
+    incr changed
+  }
+  puts "cts: pin hold round $round, [dict size $endpoints] pins miss hold, $changed delayed"
+  if {$changed == 0} break
+}
 
 # Legal placement; new buffers get their supplies
 detailed_placement -max_displacement $place(max_displacement)

@@ -148,6 +148,12 @@ global_placement -timing_driven -routability_driven -density $place(density)
 source scripts/top_scan_stitch.tcl
 stitch_top_scan $build/scan_chains.txt $scan_chain(slice_listing) $scan_chain(column_width)
 
+# Port buffers
+#
+# Hold repair puts delay only behind a cell, so an input that drives its registers
+# straight keeps its hold miss, and sign-off wants a buffer at every switching port.
+buffer_ports -inputs -outputs
+
 # Slew, capacitance and fanout; repair buffers may stand in the channels
 estimate_parasitics -placement
 repair_design -max_wire_length $place(max_wire_length)

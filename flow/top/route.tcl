@@ -10,15 +10,6 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 file mkdir $build/reports
 
-# Input buffers
-#
-# Hold repair inserts delay only behind a cell, so an input port that drove its registers
-# straight kept hold misses of up to 100 ps where a port register is clocked after the
-# clock's mean arrival. Each switching input gets a buffer beside its pin first.
-buffer_ports -inputs
-detailed_placement -max_displacement $place(max_displacement)
-global_connect
-
 # Global route
 #
 # The adjustments leave more room on M2 and M3, where the pins are reached, so that the

@@ -64,21 +64,28 @@ set place(max_displacement) {1400 300}
 # Clock tree
 #
 # The slices' clock pins get a trunk of their own, balanced against the top's
-# registers with the insertion delay that the slice's Liberty view gives.
+# registers with the insertion delay that the slice's Liberty view gives. The wire RC
+# is M4's, since the global router laid the trunk's nets on M4 and M5 and not on M6,
+# where the estimate had put them.
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx12f_ASAP7_75t_L}
-set cts(wire_layer) M6
-set cts(buffer_distance) 100
+set cts(wire_layer) M4
+set cts(buffer_distance) 80
 set cts(root_cell) u_clock_mux/u_mux
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(trunk_strip_offset) 6.0
 set cts(repeater_distance) 80.0
 set cts(balance_step) 50
 set cts(balance_rounds) 20
+set cts(leaf_percentile) 0.95
+set cts(leaf_step) 15
+set cts(leaf_rounds) 12
 set cts(setup_margin) 0
 set cts(hold_margin) 15
 set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts(hold_buffer_percent) 60
+set cts(pin_hold_rounds) 8
+set cts(pin_hold_setup_reserve) 60
 
 # Global routing
 set route(adjustment) {M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
