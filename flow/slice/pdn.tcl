@@ -30,16 +30,28 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro grid
+# Macro grids
 #
-# The banks and bitmaps have their supply on M4 across their width, and the core's M5
-# straps run over them. The grid ends on M6, so no via of this block stands above V5,
+# The banks and bitmaps have their supply on M4 across their width. Over the banks the
+# core's M5 straps serve. The grid ends on M6, so no via of this block stands above V5,
 # whose stock arrays meet the deck. The top joins the M6 pins from M7 and needs the
 # closer cut pitch there.
-define_pdn_grid -name macros -macro -cells [list $floorplan(bank_master) $floorplan(bitmap_master)] \
+define_pdn_grid -name banks -macro -cells $floorplan(bank_master) \
   -halo [list $floorplan(halo_x) $floorplan(halo_y) $floorplan(halo_x) $floorplan(halo_y)] \
   -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# A bitmap macro is 8.4 um wide and draws 1.5 mW, so the 5.4 um core pitch left it one
+# strap of each rail and 1.4% of drop. Its own M5 pairs at 1.08 um, joined down to its
+# pins and up to the core's M6 straps, replace the core straps over it. The grid stops
+# at the top edge, where the bank above keeps the core straps.
+define_pdn_grid -name bitmaps -macro -cells $floorplan(bitmap_master) \
+  -halo [list $floorplan(halo_x) $floorplan(halo_y) $floorplan(halo_x) 0] \
+  -voltage_domains CORE
+add_pdn_stripe -grid bitmaps -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn(bitmap_pitch) \
+  -offset $pdn(bitmap_offset)
+add_pdn_connect -grid bitmaps -layers {M4 M5}
+add_pdn_connect -grid bitmaps -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -25,6 +25,8 @@ set routing(top) M6
 
 # Power grid
 set pdn(pin_layer) M6
+set pdn(bitmap_pitch) 1.08
+set pdn(bitmap_offset) 0.3
 
 # Placement
 set place(density) 0.60
