@@ -38,9 +38,10 @@ set scan_chain(column_width) 4.32
 # Clock tree
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx12f_ASAP7_75t_L}
-set cts(wire_layer) M6
-set cts(gate_cluster_size) 8
-set cts(gate_cluster_diameter) 30
+set cts(wire_layer) M5
+set cts(buffer_distance) 100
+set cts(gate_cluster_size) 20
+set cts(gate_cluster_diameter) 60
 set cts(setup_margin) 0
 set cts(hold_margin) 15
 
