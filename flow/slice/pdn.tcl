@@ -41,10 +41,10 @@ define_pdn_grid -name banks -macro -cells $floorplan(bank_master) \
   -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M4 M5}
 
-# A bitmap macro is 8.4 um wide and draws 1.5 mW, so the 5.4 um core pitch left it one
-# strap of each rail and 1.4% of drop. Its own M5 pairs at 1.08 um, joined down to its
-# pins and up to the core's M6 straps, replace the core straps over it. The grid stops
-# at the top edge, where the bank above keeps the core straps.
+# A bitmap macro is 8.4 um wide and draws 1.5 mW, so the 5.4 um core pitch left one of
+# them a single VSS strap and 1.4% of drop. Its own M5 pairs at 1.08 um, joined down to
+# its pins and up to the core's M6 straps, replace the core straps over it. The grid
+# stops at the top edge, where the bank above keeps the core straps.
 define_pdn_grid -name bitmaps -macro -cells $floorplan(bitmap_master) \
   -halo [list $floorplan(halo_x) $floorplan(halo_y) $floorplan(halo_x) 0] \
   -voltage_domains CORE
