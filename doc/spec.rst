@@ -951,7 +951,11 @@ strap.
 
 The cells' power comes from the sustained workload's activity, and its figure is that of the first
 power analysis. The slice grid has M1 and M2 rails on each row, M5 and M6 straps on a 5.4 um pitch,
-M5 straps over the macros to reach their M4 supply pins, and supply pins on M6. The top has M8
+and supply pins on M6. The core's M5 straps cross the banks and reach their M4 supply pins. A
+bitmap macro is only 8.4 um wide and draws 1.5 mW, so at that pitch one bitmap had a single VSS
+strap and dropped 1.4%. Each bitmap therefore has M5 pairs of its own on a 1.08 um pitch, eight
+of each rail, with vias down to its pins and up to the core's M6 straps. The slice then drops
+0.39% on VDD and 0.34% on VSS (Runs, Slice grid and clock tree). The top has M8
 straps running east to west over the slices, with vias through M7 to the slices' M6 pins, and M9
 straps running north to south. For the IR analysis the M9 straps are fed at the bump sites given in
 the integration notes. The top's strip has a separate M1, M2, M5 and M6 grid, tied to M8.
@@ -1014,9 +1018,22 @@ delay cells. The top's registers are balanced to within 100 ps of the slices' re
 the port registers of each interface to within 30 ps of their mean arrival.
 
 The flow sets the clock wire RC to that of the trunk's layer (``set_wire_rc -clock -layer M7`` at
-the top and ``M6`` in the slice), and routes the trunk on those layers. The platform's default clock
-RC of 51 ohm/um, four times that of M7, would make clock tree synthesis plan for about 500 ps to the
-far slice's pin, well over its 360 ps.
+the top), and routes the trunk on those layers. The platform's default clock RC of 51 ohm/um, four
+times that of M7, would make clock tree synthesis plan for about 500 ps to the far slice's pin,
+well over its 360 ps. In the slice the routed clock nets lie mostly on M3 and M4, so the slice
+estimates them with the RC of M5 (19 ohm/um), which is still a little optimistic.
+
+Inside the slice the tree builder makes a tree for the free-running registers, a tree of clock-gate
+clusters (up to 20 gates within 60 um), and a small tree behind each gate, with a buffer at most
+every 100 um. The builder's own balancing put the free-running registers about 25 ps after the
+gated ones. The flow trims or adds delay buffers at the root of the free-running tree until the
+middles of the two ranges of arrival meet. The macros' clock pins are kept off the builder's
+tree, which would clock them with the gates, well ahead of the registers. They get a branch of
+their own from the clock pin: a buffer beside each macro, one for each column and one between the
+columns, behind delay buffers at the pin until the macros meet the registers' middle. The gated
+branches set the insertion delay: four buffers to the gate, the gate itself and two buffers
+behind it. The slice's run on extracted parasitics gave 276 ps at SS with 56 ps of skew (Runs,
+Slice grid and clock tree), over the 220 ps of the budget.
 
 Reset
 -----

@@ -182,6 +182,17 @@ dash means the run did not reach that figure.
      - 16 failing endpoints, all into the slices' scan_in
      - `Top placement with the count-table stage`_
 
+   * - slice grid and clock tree
+     - sgm_slice
+     - routed, filled, GDS, views, sign-off
+     - +51.5 (SS)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (sign-off deck)
+     - 10,965 um2, 56% of the core
+     - `Slice grid and clock tree`_
+
 Slice synthesis and slots
 =========================
 
@@ -589,3 +600,145 @@ The latch passes the top's bit to the slice's first flop in half a cycle, which 
 lockup paths are the worst. The func and shift figures come from flow/top/report_timing.tcl run on
 this placement after the slices' lead was extended to those modes (it had applied to the flow's
 mode alone, and the func report then read -142.3 ps on the slices' ``scan_out`` ports).
+
+Slice grid and clock tree
+=========================
+
+This run closes the slice's IR drop and shortens its clock tree. Both changes leave the outline,
+the pins, the macro placement and the M6 straps (the block pins) as they were, so the top can keep
+the abstract it is placed on. A comparison of the new grid with the old one found every M6 shape
+and pin the same, and the placed database has the same pins, macros and die area as the routed one
+that the current abstract came from.
+
+The drop of `Slice full pass and sign-off`_ sat at the centres of the two bitmap register files.
+A bitmap is 8.36 um wide and has its supply pins across its width on M4. The core's M5 pairs, on a
+5.4 um pitch, left bitmap 0 a single VSS strap, since the other one of that pair falls in the 0.1
+um before its first pin, and gave the other rails two straps, one of them at the pins' far end.
+The solver's current file showed all of bitmap 0's ground current going up that one strap, 1.6 to
+1.8 mA through each V5 crossing to M6. Each bitmap now has a macro grid of
+its own (flow/slice/pdn.tcl): M5 pairs on a 1.08 um pitch, eight of each rail, with vias down to
+its pins and up to the core's M6 straps. The core's M5 straps stop at its halo and go on above it.
+We checked the change with a drop probe of our own (analyze_power_grid with the macros' power
+alone, the extraction rules' sheet and cut resistances, fed from the M6 pins). On the old grid it
+read 7.31 mV on VDD and 9.61 mV on VSS, against sign-off's 7.33 and 9.69 mV, and on the new grid
+2.51 and 2.39 mV.
+
+For the clock we read the clock paths of the earlier final database at SS with its SPEF. The
+registers' late arrivals ran from 242 to 339 ps and the macros' from 354 to 383 ps. There were
+three causes:
+
+- The macros' buffers were fed from the register tree one level above the nearest leaf of
+  free-running registers. Those registers all sit in the south half, so eight of the ten buffers
+  hung on one net, up to 119 um away. That stage took 148.5 ps, and in a probe the tree's root net
+  slewed at 142 ps.
+- The builder put seven delay buffers (126 ps) ahead of the free-running tree to match the gated
+  branches, and overshot. Once the macros were off that net, the free-running registers still
+  came 25 ps after the gated ones.
+- The clock wire RC of M6 (11.9 ohm/um) made the estimate optimistic. The routed clock nets of
+  this run lie mostly on M3 and M4 (4.5 and 5.0 mm), with 2.5 mm on M5 and 1.1 mm on M6, and the
+  earlier global-route estimate read 410 ps against 347 ps at the tree.
+
+The tree was judged in probes of the clock tree stage alone (no repair), followed by a global
+route. The first three ran on the earlier placement, the others on this run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Tree, SS (ps)
+     - Global route, SS (ps)
+   * - earlier flow
+     - 347.0, skew 115.2
+     - 409.8, skew 168.7
+   * - M5 wire RC, a buffer at most every 100 um
+     - 343.0, skew 124.1
+     - 394.5, skew 169.3
+   * - and gate clusters of up to 20 within 60 um (was 8 within 30)
+     - 340.0, skew 120.5
+     - 356.5, skew 130.5
+   * - and ``-delay_buffer_derate`` 0.5 or 0.25
+     - 352.3, skew 130.6, the same 24 delay buffers either way
+     - -
+   * - and the macro branch, free-running chain balanced (this run)
+     - 279.1, skew 52.7
+     - 287.8, skew 53.8
+   * - this run with all 24 of the builder's delay buffers taken out
+     - 277.7, skew 60.6
+     - 289.9, skew 67.8
+   * - this run without the 100 um buffer distance
+     - 331.5, skew 68.5
+     - 340.8, skew 70.2
+   * - this run with gate clusters of up to 40 within 80 um
+     - 307.3, skew 76.6
+     - -
+   * - this run with ``-balance_levels``
+     - the same as this run
+     - the same
+
+flow/slice/cts.tcl now builds the macros a branch of their own from the clock pin: a buffer beside
+each macro, one for each column, one between the columns, and delay buffers at the clock pin,
+added one at a time until the middle of the macros' arrivals meets that of the registers (five
+were needed). The builder's chain ahead of the free-running tree is trimmed or grown the same way
+against the gated registers (one buffer came out). The clock wire RC is that of M5, with the
+buffer distance and gate clusters of the table. The full run (``make slice-views``, six threads)
+then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS (ps), before and after
+     - FF hold WNS (ps), before and after
+     - Insertion and skew at SS (ps), before and after
+   * - placement (ideal clock)
+     - +92.5, +98.8
+     - -
+     - -
+   * - clock tree
+     - +36.4, +72.4
+     - +13.9, +14.8
+     - 347.0 and 115.2, 279.1 and 52.7
+   * - global route
+     - +12.9, +34.0
+     - +14.5, +15.0
+     - 413.8 and 172.7, 289.0 and 55.1
+   * - final, OpenRCX
+     - +20.1, +51.5
+     - +10.4, +8.8
+     - 356.0 and 133.9, 276.3 and 56.5
+
+Global routing had no overflow. Detailed routing took 100 minutes, with 13,330 violations after
+the first pass, then 2,340, 1,951, 71, 6, 4, 4 and 0. The whole make took 1 hour 58 minutes. The
+final database has 3,646 hold buffers against 6,167 before, since the macros are no longer
+clocked 80 ps after the registers. The final stage reported::
+
+    final: slow corner, worst setup slack 51.5 ps, total negative slack 0.0 ps, worst hold slack 26.1 ps
+    final: fast corner, worst setup slack 284.4 ps, total negative slack 0.0 ps, worst hold slack 8.8 ps
+    final: slow corner, clock clk, 4200 sinks, insertion 276.3 ps, earliest 219.9 ps, skew 56.5 ps
+
+``signoff run signoff/sgm_slice.toml`` on this layout first failed ``ir`` only on its pending row,
+which it asked to remove once both rails passed. With the row removed it read ``SIGNOFF FAIL
+sgm_slice (not signed off): 28 passed; failed: record``, with DRC (0 judged markers) and LVS clean
+and slack met in both modes at every corner. The drop is now well inside the slice's share::
+
+    pass drop/VDD: 0.39286 % (at most 1), 2.75 mV at clkbuf_3_2__f_clk_regs (51.624, 27.81)
+    pass drop/VSS: 0.34457 % (at most 1), 2.41 mV at g_bitmap[0].u_bitmap/u_regfile (46.408, 42)
+
+Sign-off's clock figures moved from a mean arrival of 258.4 ps with 91.9 ps of skew to 251.3 ps
+with 56.5 ps, port skew from 54.0 to 22.3 ps, and the worst clock-pin slew at TT from 47.7 to
+39.2 ps. ``record`` fails because the cell area (4,782.5 against 4,968 um2) and the setup slack
+(51.5 against 20.1 ps) are outside their recorded tolerance, since this is a new layout. The slice
+final netlist has 18.2% SLVT cells and names no withdrawn macro.
+
+What stays open or unchecked:
+
+- The insertion delay, 276 ps at SS, is still over the plan's 220 ps inside a slice. The gated
+  branches set it: four buffers to the gate, the gate itself (36 to 50 ps) and two buffers behind
+  it, even for a gate with four registers. Cutting it further needs a shallower gate tree, which
+  no setting of the builder gave here.
+- The abstract's obstruction now reaches 142.547 um at the north edge, against 142.043 um before,
+  because some bank nets are routed on M4 in the margin above the core. The outline, pins and
+  macros are the same, but a top-level wire on M1 to M6 inside that 0.5 um strip of a slice's
+  footprint would short. A routing blockage over the margins outside the core would keep the
+  slice's wires inside the old box. It is not in this run.
+- The figures of the macros' paths are estimates, as their timing views are typical only.

@@ -27,15 +27,15 @@ for main at commit 77b201b, whose bench, coverage and mutant runs gave them agai
 | Withdrawn `fakeram_256x128` in a netlist | none | none in the synthesized netlists and the slice's final one | make check-withdrawn | met |
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
 | Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
-| Slice placed setup slack at SS, ideal clock | trial target -56 ps | +92.5 ps | slice full pass | met |
+| Slice placed setup slack at SS, ideal clock | trial target -56 ps | +98.8 ps | slice grid and clock tree | met |
 | Top placed setup slack at SS, ideal clock | trial target -56 ps | -11.2 ps (lockup latches into the slices); functional paths +82.0 ps | top placement, count-table stage | met |
-| Slice setup and hold, extracted, every corner and mode | no negative slack | +20.1 ps setup (SS), +10.4 ps hold (FF) | slice sign-off run | met |
-| Slice DRC and LVS with the kit's decks | clean | clean | slice sign-off run | met |
-| Slice static IR drop | 1.0% (the slice's share of 3%) | 1.047% VDD, 1.384% VSS | slice sign-off run | open |
-| Insertion delay inside a slice (plan) | 220 ps | 356 ps at SS | slice full pass | open |
+| Slice setup and hold, extracted, every corner and mode | no negative slack | +51.5 ps setup (SS), +8.8 ps hold (FF) | slice grid and clock tree | met |
+| Slice DRC and LVS with the kit's decks | clean | clean | slice grid and clock tree | met |
+| Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
+| Insertion delay inside a slice (plan) | 220 ps | 276 ps at SS, 56 ps of skew | slice grid and clock tree | open |
 | Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | not yet measured on a routed top | | open |
 | Top setup, hold, DRC, LVS, IR | sign-off | not yet routed | | open |
-| SLVT share | at most 35% of cells | slice 25.4% synthesized, 17.0% final; top 0% synthesized | make check-slvt | met |
+| SLVT share | at most 35% of cells | slice 25.4% synthesized, 18.2% final; top 0% synthesized | make check-slvt | met |
 | Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits, none wrong | make scan-sim-slice | met |
 | No control output unknown after reset (four-state) | none | none on the RTL and the synthesized netlists | make sim-fourstate, sim-fourstate-synth | met |
 
@@ -46,14 +46,16 @@ reason in the specification.
 
 Closed: the specification and review table (doc/), the throughput and Murphi models, the full RTL
 of both levels, the self-checking bench with its bit-exact reference model, scan stitching at both
-levels with a shift simulation, and the slice. The slice passed every sign-off check but its IR
-drop (`signoff run signoff/sgm_slice.toml`: SIGNOFF OPEN, 27 passed, `ir` open), and its hand-off
-views are built (`make slice-views`).
+levels with a shift simulation, and the slice. The slice's layout with the bitmap grid and the new clock
+branches passed every sign-off check but `record` (`signoff run signoff/sgm_slice.toml`: SIGNOFF
+FAIL, 28 passed, `record` failed because its cell area and setup slack moved from the recorded
+figures of the earlier layout), and its hand-off views are built (`make slice-views`).
 
 Open (each stands in signoff/pending with its figure, or below):
-- The slice's static IR drop is over its share (signoff/pending). Its clock insertion, 356 ps at
-  SS, is over the plan's 220 ps inside a slice, so the flat limit of 595 ps cannot be met with the
-  top's trunk.
+- The slice's clock insertion, 276 ps at SS with 56 ps of skew, is over the plan's 220 ps inside
+  a slice, so the flat limit of 595 ps leaves the top's trunk 319 ps against its budget of 360.
+  Its abstract's obstruction reaches 0.5 um further into the north margin than in the abstract
+  that the top was placed on (Runs, Slice grid and clock tree).
 - The top is placed, has its clock tree and was globally routed with no overflow on a 54.8 um
   strip (the first, 35 um strip overflowed on M2 to M4), but its first pass goes to detailed
   routing without repair: at global route setup is -229.2 ps and hold -173.6 ps, with 1,104 ps of
