@@ -3,15 +3,15 @@ sgm_slice,bench_stride8_completion_cycles,144
 sgm_slice,bench_sustained_entries_per_kcycle,7190
 sgm_slice,bench_update_latency_ingress_to_write_max,11
 sgm_slice,bench_update_latency_max,6
-sgm_slice,cell_area_um2,4968.02
+sgm_slice,cell_area_um2,4782.46
 sgm_slice,core_area_um2,19560.8
 sgm_slice,die_area_um2,20787.9
 sgm_slice,excepted_endpoints,0
 sgm_slice,exceptions,2
-sgm_slice,hold_slack_ns,0.010421
+sgm_slice,hold_slack_ns,0.008784
 sgm_slice,period_ns,1.111
-sgm_slice,power_mw,66.3795
-sgm_slice,setup_slack_ns,0.02007
+sgm_slice,power_mw,66.0017
+sgm_slice,setup_slack_ns,0.051544
 sgm_slice,synth_cells,34139
 sgm_slice,timed_endpoints,19076
-sgm_slice,wire_length_um,289582
+sgm_slice,wire_length_um,283895
