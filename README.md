@@ -8,17 +8,20 @@ on a 64-bit valid/ready port. It is built on ASAP7 for a 900 MHz fabric clock as
 `sgm_top`, holding eight hardened merge slices, `sgm_slice`, each with eight `fakeram_256x64`
 slab banks and two `fakeregfile_64x64` bitmaps (80 macros in the engine).
 
-![sgm_top after placement](runs/sgm_top_place.png)
+![sgm_top after its clock tree](runs/sgm_top_cts.png)
 
-The top after placement: the eight slices in a 2 x 4 array above the south strip, 54.8 um deep,
-that holds the top's own logic; repair buffers stand in the channels (run "top placement,
-count-table stage", runs/runs.rst).
+The top after its clock tree: the eight slices in a 2 x 4 array above the south strip, 54.8 um
+deep, that holds the top's own logic, with the slices' clock buffers below each slice (run "Top
+clock tree on the global routes' layers", runs/runs.rst). The placer packed the top's logic into
+the middle of the strip and left its east end almost empty.
 
 ## Targets and results
 
 The figures come from the runs named in runs/runs.rst, which says which commit and netlist each
-used; the slice's sign-off figures are those recorded in runs/signoff.csv. The RTL figures hold
-for main at commit 77b201b, whose bench, coverage and mutant runs gave them again.
+used. The RTL figures hold for main at commit 77b201b, whose bench, coverage and mutant runs gave
+them again. The slice's sign-off figures are those recorded in runs/signoff.csv by `signoff run
+signoff/sgm_slice.toml --record` on main at commit 793eb18. The top's come from its clock tree and
+global route on commit b5c5be0, built on the slice views of the earlier slice layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -33,8 +36,9 @@ for main at commit 77b201b, whose bench, coverage and mutant runs gave them agai
 | Slice DRC and LVS with the kit's decks | clean | clean | slice grid and clock tree | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
 | Insertion delay inside a slice (plan) | 220 ps | 276 ps at SS, 56 ps of skew | slice grid and clock tree | open |
-| Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | not yet measured on a routed top | | open |
-| Top setup, hold, DRC, LVS, IR | sign-off | not yet routed | | open |
+| Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | 913.5 ps at SS at the clock tree stage (top register leaves within 37 ps), 1,110.0 ps at global route; not measured on a routed top | top clock tree on the global routes' layers | open |
+| Top setup and hold | no negative slack | clock tree stage: -1.4 ps setup (SS), -10.0 ps hold (FF); global route: -108.6 ps setup, -51.1 ps hold | top clock tree on the global routes' layers | open |
+| Top DRC, LVS, IR | sign-off | no routed top yet | | open |
 | SLVT share | at most 35% of cells | slice 25.4% synthesized, 18.2% final; top 0% synthesized | make check-slvt | met |
 | Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits, none wrong | make scan-sim-slice | met |
 | No control output unknown after reset (four-state) | none | none on the RTL and the synthesized netlists | make sim-fourstate, sim-fourstate-synth | met |
@@ -46,30 +50,28 @@ reason in the specification.
 
 Closed: the specification and review table (doc/), the throughput and Murphi models, the full RTL
 of both levels, the self-checking bench with its bit-exact reference model, scan stitching at both
-levels with a shift simulation, and the slice. The slice's layout with the bitmap grid and the new clock
-branches passed every sign-off check but `record` (`signoff run signoff/sgm_slice.toml`: SIGNOFF
-FAIL, 28 passed, `record` failed because its cell area and setup slack moved from the recorded
-figures of the earlier layout), and its hand-off views are built (`make slice-views`).
+levels with a shift simulation, and the slice. The slice's layout with the bitmap grid and the new
+clock branches is signed off (`signoff run signoff/sgm_slice.toml`: SIGNOFF PASS, 28 checks
+passed, figures in runs/signoff.csv), and its hand-off views are built (`make slice-views`).
 
 Open (each stands in signoff/pending with its figure, or below):
 - The slice's clock insertion, 276 ps at SS with 56 ps of skew, is over the plan's 220 ps inside
   a slice, so the flat limit of 595 ps leaves the top's trunk 319 ps against its budget of 360.
   Its abstract's obstruction reaches 0.5 um further into the north margin than in the abstract
   that the top was placed on (Runs, Slice grid and clock tree).
-- The top is placed, has its clock tree and was globally routed with no overflow on a 54.8 um
-  strip (the first, 35 um strip overflowed on M2 to M4), but its first pass goes to detailed
-  routing without repair: at global route setup is -229.2 ps and hold -173.6 ps, with 1,104 ps of
-  insertion and 400 ps of spread at SS (runs/runs.rst, Top with the deeper strip). Its detailed
-  routing left 36,798 violations after the first pass and was stopped in the second. No sign-off
-  run of the top has been made, so the top's timing, DRC, LVS and IR drop, the flat timing and
-  clock checks and the IR sum are not yet judged.
-- The top's clock tree is the first thing to fix: its spread grows from 262 ps with placement
-  parasitics to 400 ps with the global routes', and the port registers for AHB and ingress sit
-  100 ps after the mean arrival, which left hold misses at those inputs.
-- The count-table bus from the AHB unit to the far slices missed by up to 180.8 ps once the
-  slices' clock lead was modelled. It now has a register stage beside each slice (an RTL change
-  after the freeze, with that reason in the specification), and the top placed with it meets the
-  trial target at -11.2 ps; its clock tree and routing are still to be built.
+- The top is not yet routed. Its clock tree (own slice trunk, balanced register leaves, scan
+  chains in leaf order) met setup to -1.4 ps and hold to -10.0 ps with placement parasitics, with
+  2,324 hold buffers where the earlier tree needed 11,338. Global routing had no overflow, but with
+  its parasitics the insertion grew from 913.5 to 1,110.0 ps at SS and setup fell to -108.6 ps,
+  hold to -51.1 ps. The upper branches of the builder's tree, 150 to 300 um long, took twice their
+  estimate. Detailed routing, without repair at global route, left 41,576 violations after its
+  first pass; the placer had packed the top's logic into the middle of the strip. The top was
+  placed on the earlier slice's views and must be placed again on the signed-off slice's.
+- No sign-off run of the top has been made, so the top's timing, DRC, LVS and IR drop, the flat
+  timing and clock checks and the IR sum are not yet judged (signoff/pending).
+- The insertion is far over the flat limit of 595 ps: the clock enters at the die's corner, 417
+  um from the mux, and the top's flops are balanced to the slices' own tree with about 200 ps of
+  delay buffers.
 
 ## Using the repository
 
