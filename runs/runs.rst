@@ -192,6 +192,16 @@ dash means the run did not reach that figure.
      - 0 (sign-off deck)
      - 10,965 um2, 56% of the core
      - `Slice grid and clock tree`_
+   * - top clock tree and global route
+     - sgm_top
+     - global route; detailed route not finished
+     - -108.6 (SS)
+     - -10,348.7
+     - -51.1 (FF)
+     - 0
+     - 41,576 router violations after the first pass
+     - 2,324 hold buffers, 419 pin delay cells
+     - `Top clock tree on the global routes' layers`_
 
 Slice synthesis and slots
 =========================
@@ -677,6 +687,39 @@ slices' pins arrive from 641.6 ps, and the top's register leaves lie within 37 p
 by the estimate. The insertion is far over the flat limit of 595 ps, because the slices' own tree
 takes 347 ps and the top's flops are balanced to it, and because the clock enters at the die's
 corner, 417 um from the mux.
+
+Global routing of the routed run's database (``make -o slice-views top-route``, eight threads)
+had no overflow (M2 30.8%, M3 28.1%, M4 31.6%, M7 3.4% used), but its parasitics slowed the
+clock and the data alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Clock tree stage
+     - Global route
+   * - insertion, top flops (ps)
+     - 913.5
+     - 1,110.0
+   * - worst setup slack (ps)
+     - -1.4
+     - -108.6
+   * - worst hold slack at SS, FF (ps)
+     - +15.3, -10.0
+     - -34.3, -51.1
+
+The launch clock of the worst path, read stage by stage with both estimates, shows where the
+clock grew: the first branches of the builder's tree below the balancing buffers (47.5 to 90.9
+ps and 46.2 to 68.8 ps), and a delay buffer that the leaf balancing put at the far end of one
+such branch (62.3 to 93.1 ps). Those nets run 150 to 300 um. The estimate with M4's RC is still
+short of the global routes there. The worst data path has a NAND2x2 into 16 loads that took 330
+ps. Repair at global route stays off in this pass.
+
+Detailed routing of that database left 41,576 violations after its first pass (43 minutes on
+eight threads, against 36,798 for the earlier tree) and was still in its second pass, at 26,168
+after 40% of it, when this record was written. The global usage is low, so the violations are
+local: the layout picture (runs/sgm_top_cts.png) shows the placer packed the top's logic into the
+middle third of the strip at the placement density of 0.60 and left its east end almost empty.
 
 Slice grid and clock tree
 =========================
