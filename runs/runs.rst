@@ -862,3 +862,37 @@ What stays open or unchecked:
   footprint would short. A routing blockage over the margins outside the core would keep the
   slice's wires inside the old box. It is not in this run.
 - The figures of the macros' paths are estimates, as their timing views are typical only.
+
+Top on the signed-off slice, spread placement probe
+===================================================
+
+The layout picture of the routed run showed the top's logic packed into the middle third of the
+strip. A probe in a scratch copy of the flow placed the top on the signed-off slice's views with
+the placement density at 0.45 in place of 0.60 (``place(density)``, six threads), then ran the
+committed clock tree stage and a global route. The logic then spread over the strip to about 570
+um of its 616, but the clock and the data paths grew with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Routed run (density 0.60, earlier slice)
+     - Probe (density 0.45, signed-off slice)
+   * - placed worst setup slack (ps)
+     - +2.1
+     - -21.9
+   * - clock tree stage: setup after repair (ps), hold buffers
+     - -1.4, 2,324
+     - -96.3, 12,862
+   * - global route: insertion (ps)
+     - 1,110.0
+     - 1,268.8
+   * - global route: worst setup, hold at FF (ps)
+     - -108.6, -51.1
+     - -431.9, -92.6
+
+The setup miss at the clock tree stage is on the ``scan_out`` ports behind ``u_slice_7``, which
+the flow's mode times at the functional budget. Hold repair this time fixed the input ports
+itself, with chains of small buffers at each input, where in the routed run it left 388 input
+pins to the per-pin delay cells. The density stays at 0.60. Since the two runs also differ in the
+slice views, the probe does not separate the two causes.
