@@ -194,12 +194,12 @@ dash means the run did not reach that figure.
      - `Slice grid and clock tree`_
    * - top clock tree and global route
      - sgm_top
-     - global route; detailed route not finished
+     - global route; detailed route stopped
      - -108.6 (SS)
      - -10,348.7
      - -51.1 (FF)
      - 0
-     - 41,576 router violations after the first pass
+     - 7,111 router violations after three passes
      - 2,324 hold buffers, 419 pin delay cells
      - `Top clock tree on the global routes' layers`_
 
@@ -715,11 +715,30 @@ such branch (62.3 to 93.1 ps). Those nets run 150 to 300 um. The estimate with M
 short of the global routes there. The worst data path has a NAND2x2 into 16 loads that took 330
 ps. Repair at global route stays off in this pass.
 
-Detailed routing of that database left 41,576 violations after its first pass (43 minutes on
-eight threads, against 36,798 for the earlier tree) and was still in its second pass, at 26,168
-after 40% of it, when this record was written. The global usage is low, so the violations are
-local: the layout picture (runs/sgm_top_cts.png) shows the placer packed the top's logic into the
-middle third of the strip at the placement density of 0.60 and left its east end almost empty.
+Detailed routing of that database (eight threads) did not converge, and was stopped after three
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time (minutes)
+   * - 1
+     - 41,576
+     - 46
+   * - 2
+     - 8,503
+     - 70
+   * - 3
+     - 7,111
+     - 58
+
+After the third pass the worst kinds were M3 spacing (1,243), end-of-line keep-out on M2 (1,152)
+and M4 (931), M4 and M2 shorts (196 and 204) and M1 spacing (268). The global usage is low, so
+the violations are local: the layout picture (runs/sgm_top_cts.png) shows the placer packed the
+top's logic into the middle third of the strip at the placement density of 0.60 and left its east
+end almost empty. The top therefore has no routed database, GDS or sign-off run.
 
 Slice grid and clock tree
 =========================

@@ -64,9 +64,10 @@ Open (each stands in signoff/pending with its figure, or below):
   2,324 hold buffers where the earlier tree needed 11,338. Global routing had no overflow, but with
   its parasitics the insertion grew from 913.5 to 1,110.0 ps at SS and setup fell to -108.6 ps,
   hold to -51.1 ps. The upper branches of the builder's tree, 150 to 300 um long, took twice their
-  estimate. Detailed routing, without repair at global route, left 41,576 violations after its
-  first pass; the placer had packed the top's logic into the middle of the strip. The top was
-  placed on the earlier slice's views and must be placed again on the signed-off slice's.
+  estimate. Detailed routing, without repair at global route, did not converge (41,576, 8,503 and
+  7,111 violations after three passes of about an hour each) and was stopped; the placer had
+  packed the top's logic into the middle of the strip. The top was placed on the earlier slice's
+  views and must be placed again on the signed-off slice's.
 - No sign-off run of the top has been made, so the top's timing, DRC, LVS and IR drop, the flat
   timing and clock checks and the IR sum are not yet judged (signoff/pending).
 - The insertion is far over the flat limit of 595 ps: the clock enters at the die's corner, 417
