@@ -915,3 +915,31 @@ the flow's mode times at the functional budget. Hold repair this time fixed the 
 itself, with chains of small buffers at each input, where in the routed run it left 388 input
 pins to the per-pin delay cells. The density stays at 0.60. Since the two runs also differ in the
 slice views, the probe does not separate the two causes.
+
+Hold at the inputs first
+------------------------
+
+An input misses hold by the derate on some 500 ps of clock path that the port's reference
+register and its loads do not share. The repair buffers an input at the port, which also delays
+its setup-critical loads, so on the earlier slice it stopped with 388 input pins left, and in the
+probe above it strung small buffers instead (12,862 hold buffers). The clock tree stage now gives
+the registers behind the inputs their delay cells first, then runs the repair, then mends what is
+left pin by pin. Run on the signed-off slice's views at the density of 0.60 (same scratch copy,
+six threads, clock tree stage only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - before repair
+     - setup -97.4 ps at SS, hold -138.0 ps at SS and -107.0 ps at FF
+   * - delay cells behind inputs
+     - 1,713 in six rounds (680 pins at first, three left without the setup slack)
+   * - hold repair
+     - 7,622 endpoints, 4,260 hold buffers
+   * - after
+     - setup -23.4 ps at SS, hold +15.0 ps at SS and -15.8 ps at FF (one pin)
+
+The earlier order was not run on these views, so the two orders are compared only across slice
+views. This database was not routed.

@@ -356,42 +356,53 @@ if {[info exists ::env(CTS_PROBE)]} {
 # Setup, then hold with a margin for flat timing across the slices
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 
-# Hold, with the kit's delay cells. Every scan link is a flop-to-flop path with no
-# logic, so most of the 19,000 top flops need a hold buffer against the tree's skew
-# and variation; the default cap of a fifth of the design stopped repair at 13,500.
-unset_dont_use [get_lib_cells $cts(hold_cells)]
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-
-# Hold left at single pins
+# Delay cells at single pins
 #
-# Repair leaves registers behind some inputs early, since a buffer at the input would
-# also delay the input's setup-critical loads (the clock gates' enables). Each pin that
-# still misses hold, and has the setup slack for it, gets delay cells of its own.
-set delay_cell [lindex $cts(hold_cells) end]
-set pin_delays 0
-for {set round 0} {$round < $cts(pin_hold_rounds)} {incr round} {
-  estimate_parasitics -placement
-  set endpoints {}
-  foreach scene [sta::scenes] {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max 0] {
-      dict set endpoints [get_full_name [get_property $path endpoint]] 1
+# Each register pin that misses hold, and has the setup slack for it, gets delay cells
+# of its own. With ports_only set, only paths from input ports count.
+proc delay_hold_pins {ports_only} {
+  global cts dbu pin_delays
+  set delay_cell [lindex $cts(hold_cells) end]
+  for {set round 0} {$round < $cts(pin_hold_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set endpoints {}
+    foreach scene [sta::scenes] {
+      foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max 0] {
+        if {$ports_only && ![get_property [get_property $path startpoint] is_port]} continue
+        dict set endpoints [get_full_name [get_property $path endpoint]] 1
+      }
     }
+    set changed 0
+    foreach name [dict keys $endpoints] {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_max] < $cts(pin_hold_setup_reserve)} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_pin_$pin_delays \
+        -net_name hold_pin_${pin_delays}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr pin_delays
+      incr changed
+    }
+    puts "cts: pin hold round $round, ports only $ports_only, [dict size $endpoints] pins miss hold, $changed delayed"
+    if {$changed == 0} break
   }
-  set changed 0
-  foreach name [dict keys $endpoints] {
-    set pin [get_pins $name]
-    if {[get_property $pin slack_max] < $cts(pin_hold_setup_reserve)} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_pin_$pin_delays \
-      -net_name hold_pin_${pin_delays}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr pin_delays
-    incr changed
-  }
-  puts "cts: pin hold round $round, [dict size $endpoints] pins miss hold, $changed delayed"
-  if {$changed == 0} break
 }
+
+# Hold, with the kit's delay cells
+#
+# An input's hold miss comes from the derate on some 500 ps of unshared clock path
+# between the port's reference register and its loads. Repair buffers an input at the
+# port, which also delays its setup-critical loads (the clock gates' enables), so it
+# either stopped there (388 pins left) or strung small buffers (12,862 in one run).
+# The registers behind the inputs get delay cells of their own first. Every scan link
+# is a flop-to-flop path with no logic, and the default cap of a fifth of the design
+# stopped repair at 13,500 on an earlier tree.
+unset_dont_use [get_lib_cells $cts(hold_cells)]
+set pin_delays 0
+delay_hold_pins 1
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+delay_hold_pins 0
 
 # Legal placement; new buffers get their supplies
 detailed_placement -max_displacement $place(max_displacement)
