@@ -232,12 +232,18 @@ report_stage "global route, after hold cells"
 # Where that repair's incremental route ends in GRT-0116 and the design is routed again
 # from the start, the new routes are not those that the repair timed (the fourth pass went
 # into detailed routing so with setup -83.3 ps at SS, slews to 483 ps), so the repair runs
-# again on them, up to route(reroute_repairs) times.
+# again on them, up to route(reroute_repairs) times. The new routes move the clock tree
+# too: routed again from the start, the fourth pass's probe came out of the repeated
+# repair with hold -20.9 ps at FF (after the hold rounds' -2.7 ps), so rounds of pin hold
+# cells (route(reroute_hold_rounds)) come before each repeated repair.
 set route(reroute_repairs) 2
+set route(reroute_hold_rounds) 2
 for {set repair 0} {$repair <= $route(reroute_repairs)} {incr repair} {
   estimate_parasitics -global_routing
   if {$repair > 0} {
     report_stage "global route, routed again from the start ($repair)"
+    hold_cells_on_global_routes $route(reroute_hold_rounds) hold_rr$repair
+    report_stage "global route, routed again from the start ($repair), after hold cells"
   }
   global_route -start_incremental
   repair_design -slew_margin $route(slew_margin)
