@@ -66,6 +66,84 @@ proc trunk_path {name from_x from_y to_x to_y input_net} {
   return $net
 }
 
+# Long register leaves split
+#
+# On the third pass's routed layout the 32 register clock pins over the 60 ps limit at TT
+# hung on leaves that the tree builder had strung along the top's register strips (nets of
+# 8 to 24 sinks in boxes of 54 to 138 um by 3 to 6 um; 162 ps at u_egress/early_q[6], on a
+# 105 um leaf) and on two nets of four lockup latches 206 um apart. A leaf (a net from a
+# buffer to no buffer, clock gate or slice) that spans more than cts(leaf_span) is cut
+# into runs of sinks along its long side, each run with a buffer of the leaf's own cell at
+# its centre, driven from the leaf buffer's input net. The leaf rounds below then balance
+# the new leaves with the rest. On the fourth pass's placement, on the clock tree stage's
+# estimate, the register clock pins over 60 ps fell from 26 to none (worst 48.6 ps), with
+# insertion and skew at SS unchanged (745.4 and 232.8 ps; runs, "Clock slew at the top's
+# register leaves"). cts(leaf_span) is set here and not in the settings, which every
+# stage reads.
+proc split_long_leaves {} {
+  global block cts dbu floorplan
+  set count 0
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master] || $master eq $floorplan(slice_master)} {
+        set leaf 0
+        break
+      }
+      lappend sinks [list $iterm {*}[pin_centre $iterm]]
+    }
+    if {!$leaf || [llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {double($dx + $dy) / $dbu}]
+    if {$span <= $cts(leaf_span)} continue
+    set runs [expr {min([llength $sinks], int(ceil($span / $cts(leaf_span))))}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set input_net [[$inst findITerm A] getNet]
+    set total [llength $sorted]
+    incr leaves
+    for {set run 0} {$run < $runs} {incr run} {
+      set first [expr {$run * $total / $runs}]
+      set last [expr {($run + 1) * $total / $runs - 1}]
+      set group [lrange $sorted $first $last]
+      set x [expr {round(([tcl::mathfunc::min {*}[lmap s $group {lindex $s 1}]] + [tcl::mathfunc::max {*}[lmap s $group {lindex $s 1}]]) / 2.0)}]
+      set y [expr {round(([tcl::mathfunc::min {*}[lmap s $group {lindex $s 2}]] + [tcl::mathfunc::max {*}[lmap s $group {lindex $s 2}]]) / 2.0)}]
+      if {$run == 0} {
+        $inst setLocation $x $y
+        continue
+      }
+      set name clkbuf_split_$count
+      set new [odb::dbInst_create $block [$inst getMaster] $name]
+      $new setLocation $x $y
+      $new setPlacementStatus PLACED
+      [$new findITerm A] connect $input_net
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      [$new findITerm Y] connect $output
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr count
+    }
+  }
+  puts "cts: $leaves register leaves longer than $cts(leaf_span) um split, $count buffers added"
+}
+set cts(leaf_span) 40
+split_long_leaves
+
 # Repeaters from the clock port to the mux
 #
 # The builder starts at the mux, which it moves from the clk pin at the southwest corner
