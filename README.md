@@ -80,35 +80,47 @@ Open (each stands in signoff/pending with its figure, or below):
   `clk` on the clock tree stage's estimate against the plan's 360 ps (the clock mux alone costs
   101 ps, and the path runs to the middle of the strip and back out), and the third pass's global
   routes added up to 215 ps more on the south branch (runs, "Clock arrivals along the trunk").
-  The fourth pass gives the tree above the registers twice the width and spacing: at its global
-  route insertion was 810.3 ps at SS with 274.5 ps of skew before repair (third pass 940.7 and
-  345.5 ps). Some of the top's clock leaves span up to 142 um (24 sinks on one leaf net), the
-  likely cause of the clock slew misses (not verified); the slice's own 276 ps are over the plan's 220 ps.
+  The fourth pass gave the tree above the registers twice the width and spacing, which brought
+  insertion at its last global route to 775.3 ps with 264.0 ps of skew (third pass 937.8 and
+  342.6 ps); the slice's own 276 ps are over the plan's 220 ps.
+- Clock slew: the third pass's 32 register clock pins over 60 ps at TT hang on ten nets, nine of
+  them leaves strung 54 to 138 um along the top's register strips or across the channel to four
+  lockup latches (runs, "Clock slew at the top's register leaves"). The clock tree stage now cuts
+  every leaf longer than 40 um into runs with a buffer each (commit b72a95d): on the clock tree
+  stage's estimate no register clock pin is then over 60 ps (26 without), with insertion and
+  skew unchanged. No routed layout has it yet.
+- The wider clock rule keeps detailed routing from converging. The fourth pass (commit 3e155fe)
+  went into detailed routing from its best global route yet: setup -3.4 ps at SS, hold +4.8 ps
+  at SS and +0.2 ps at FF, 9 pins over the slew limit. Its detailed routing left 66,181, 18,700
+  and 16,713 violations after its first three iterations (the third pass: 41,093, 8,101 and
+  6,852) and was stopped in the fourth, at 4 h 33 min; 5,197 of the last are `Rect Only` on M4
+  to M7, all on nets under the wider rule, whose 0.048 um wires meet the default vias in shapes
+  that the kit's rectangle-only rule forbids (runs, "Fourth top pass: hold rounds after the route
+  from the start"). A detailed routing probe with the rule's width left at the default and its
+  spacing doubled is below.
 - Slew: the third pass's worst misses were nets that the router ran for 140 to 152 um on M3 in
   the 2.16 um that the slice leaves free along its sides, where no buffer can stand (runs, "Slew
   after extraction on the third pass"). The routing stage now takes M2 to M5 from those margins
-  and repairs slew to a limit 20% below the Liberty's (commit fbc54f3); their effect after
-  detailed routing is not yet known.
-- The routing stage's incremental global routes: in the strip they can end with a few gcells
-  over capacity, which stops the router (GRT-0116); with `-allow_congestion` they gave setup
-  -922 ps after the first hold round, and a caught GRT-0116 leaves no routes to estimate from.
-  Where it stops one, the design is now routed globally again from the start (commit 77b6fc0),
-  and the last repair runs again on those routes (commit f8b161b). The fourth pass went into
-  detailed routing before that second change, with setup -83.3 ps at SS, and was stopped in its
-  second iteration (67,435 violations after the first). The routing stage of f8b161b, run to its
-  global route alone, gave setup -10.1 ps at SS and hold +5.1 ps at SS and -20.9 ps at FF, with
-  775.3 ps of insertion and 264.0 ps of skew (runs, "Fourth top pass"); no detailed routing has
-  run from it, and hold at FF needs pin cells after the last repair.
-- No post-route ECO stage. flow/top/eco.tcl (routed cells held in place, hold cells in free sites
-  beside their pins, only their nets cut) ran on the third pass's layout up to its detailed
-  routing: 607 cells, no routed cell moved, then 284,089 router violations at a tenth of the first
-  iteration, the whole die seemingly routed again; it was stopped and is not wired into make.
+  and repairs slew to a limit 20% below the Liberty's (commit fbc54f3): 9 pins were over the
+  limit at the fourth pass's last global route (worst 356.4 ps, a lockup latch's clock); the
+  effect after extraction is not yet known.
+- The routing stage's incremental global routes can end with a few gcells over capacity in the
+  strip, which stops the router (GRT-0116); the design is then routed globally again from the
+  start, and pin hold cells and the last repair run again on those routes (commits 77b6fc0,
+  f8b161b and 3e155fe). On the fourth pass that happened once, and the repair after it ended
+  cleanly.
+- No post-route ECO has run. A routed database read in a new session is routed again whole by
+  the detailed router (the third pass's ECO probe, flow/top/eco.tcl: 284,089 violations at a
+  tenth of its first iteration; on the slice, track assignment of every net and a first
+  iteration like a first route; runs, "Detailed routing in a new session"). The routing stage
+  now has a hold ECO in its own session after detailed routing, on the extracted parasitics,
+  with the detailed route written before it (commit 77b9414); it has not yet run. eco.tcl
+  stays out of make.
 - The top's hand-off views (`make top-views`) have not been written from the third pass; those in
   the build cache are of the first routed top.
 - The top's routing stage took 3 h 19 min on twelve threads on the third pass, most of it
-  detailed routing; on fourteen threads the fourth pass's first detailed iteration alone took
-  52 minutes (67,435 violations, against 41,093 on the third pass). A pass must start early in a
-  session to be signed off in it.
+  detailed routing; the fourth pass's first three detailed iterations alone took 3 h 27 min on
+  fourteen threads. A pass must start in the first minutes of a session to be signed off in it.
 
 ## Using the repository
 
