@@ -10,7 +10,7 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 file mkdir $build/reports
 
-# A wider rule for the clock tree above its registers
+# A wider-spaced rule for the clock tree above its registers
 #
 # On the second pass's global routes the south branch of the slice trunk, which runs along
 # the strip under the south row's pins, had up to 2.3 times its pins' bounding box in
@@ -20,9 +20,18 @@ file mkdir $build/reports
 # register or latch (1,175 nets) put the slices' pins at 558 to 605 ps and the top's
 # registers at 759 to 853 ps (871 to 1,002 ps without), with no overflow (runs, "Clock
 # arrivals along the trunk"). The nets to the registers keep the default rule.
+#
+# The width is left at the default and only the spacing doubled: on the fourth pass the
+# 0.048 um wires met the default vias in shapes that the kit's rectangle-only rule on M4 to
+# M7 forbids, and 5,197 such violations on 430 of the rule's nets were still there after the
+# third detailed iteration, which the route never got past. The same global route with the
+# spacing alone doubled had none of them, and 42,750 violations in all, after its first
+# detailed iteration (66,181 with the wider wires; the third pass, without the rule, 41,093;
+# runs, "Fourth top pass: hold rounds after the route from the start"). Its effect on
+# insertion is not yet known.
 proc clock_tree_rule {} {
   set block [ord::get_db_block]
-  create_ndr -name clock_tree_2w2s -width {M4:M7 0.048} -spacing {M4:M7 0.048}
+  create_ndr -name clock_tree_1w2s -spacing {M4:M7 0.048}
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -37,11 +46,11 @@ proc clock_tree_rule {} {
       }
     }
     if {!$drives_register} {
-      assign_ndr -ndr clock_tree_2w2s -net [$net getName]
+      assign_ndr -ndr clock_tree_1w2s -net [$net getName]
       incr count
     }
   }
-  puts "route: clock_tree_2w2s on $count clock nets that drive no register"
+  puts "route: clock_tree_1w2s on $count clock nets that drive no register"
 }
 clock_tree_rule
 

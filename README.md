@@ -88,7 +88,8 @@ Open (each stands in signoff/pending with its figure, or below):
   lockup latches (runs, "Clock slew at the top's register leaves"). The clock tree stage now cuts
   every leaf longer than 40 um into runs with a buffer each (commit b72a95d): on the clock tree
   stage's estimate no register clock pin is then over 60 ps (26 without), with insertion and
-  skew unchanged. No routed layout has it yet.
+  skew unchanged. On that clock tree the routing stage's global route (a probe) met setup and
+  hold (0.0 ps at SS, +0.1 ps at FF) with 805.7 ps of insertion; no routed layout has it yet.
 - The wider clock rule keeps detailed routing from converging. The fourth pass (commit 3e155fe)
   went into detailed routing from its best global route yet: setup -3.4 ps at SS, hold +4.8 ps
   at SS and +0.2 ps at FF, 9 pins over the slew limit. Its detailed routing left 66,181, 18,700
@@ -96,8 +97,10 @@ Open (each stands in signoff/pending with its figure, or below):
   6,852) and was stopped in the fourth, at 4 h 33 min; 5,197 of the last are `Rect Only` on M4
   to M7, all on nets under the wider rule, whose 0.048 um wires meet the default vias in shapes
   that the kit's rectangle-only rule forbids (runs, "Fourth top pass: hold rounds after the route
-  from the start"). A detailed routing probe with the rule's width left at the default and its
-  spacing doubled is below.
+  from the start"). On the same global route, a rule with the default width and the spacing
+  doubled had no such violation and 42,750 in all after the first iteration (the third pass,
+  without a rule, 41,093); the routing stage now uses it. Its effect on insertion is not yet
+  known.
 - Slew: the third pass's worst misses were nets that the router ran for 140 to 152 um on M3 in
   the 2.16 um that the slice leaves free along its sides, where no buffer can stand (runs, "Slew
   after extraction on the third pass"). The routing stage now takes M2 to M5 from those margins
