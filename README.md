@@ -26,7 +26,8 @@ checks, the same figures) by the same run on commit 8dbf6f6. The top's come from
 routed layout (floorplan, placement and clock tree by the flow of commit 3d0bba0, routing by that
 of commit 37a97ca, `make top-final`), read by `signoff run signoff/sgm_top.toml --record` with the
 configuration of commit e5fc563 (recorded in runs/signoff.csv), and by the project's checks and
-the scan shift simulation on the same layout.
+the scan shift simulation on the same layout. The fifth routed layout (commit bdf0d79) has only
+the finishing stage's own figures so far, in the Open list below.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -88,19 +89,27 @@ Open (each stands in signoff/pending with its figure, or below):
   lockup latches (runs, "Clock slew at the top's register leaves"). The clock tree stage now cuts
   every leaf longer than 40 um into runs with a buffer each (commit b72a95d): on the clock tree
   stage's estimate no register clock pin is then over 60 ps (26 without), with insertion and
-  skew unchanged. On that clock tree the routing stage's global route (a probe) met setup and
-  hold (0.0 ps at SS, +0.1 ps at FF) with 805.7 ps of insertion; no routed layout has it yet.
-- The wider clock rule keeps detailed routing from converging. The fourth pass (commit 3e155fe)
-  went into detailed routing from its best global route yet: setup -3.4 ps at SS, hold +4.8 ps
-  at SS and +0.2 ps at FF, 9 pins over the slew limit. Its detailed routing left 66,181, 18,700
-  and 16,713 violations after its first three iterations (the third pass: 41,093, 8,101 and
-  6,852) and was stopped in the fourth, at 4 h 33 min; 5,197 of the last are `Rect Only` on M4
-  to M7, all on nets under the wider rule, whose 0.048 um wires meet the default vias in shapes
-  that the kit's rectangle-only rule forbids (runs, "Fourth top pass: hold rounds after the route
-  from the start"). On the same global route, a rule with the default width and the spacing
-  doubled had no such violation and 42,750 in all after the first iteration (the third pass,
-  without a rule, 41,093); the routing stage now uses it. Its effect on insertion is not yet
-  known.
+  skew unchanged. The fifth pass's layout has that clock tree; its clock slew has not yet been
+  read by a sign-off run.
+- The fifth pass (commit bdf0d79: long leaves cut, the clock rule at the default width with
+  double spacing) is routed with no router violation: detailed routing converged in eight
+  iterations (42,500, 7,085, 6,579, 176, 16, 1, 1, 0; 4 h 16 min on fourteen threads) from a
+  global route at setup -4.4 ps at SS, hold -11.9 ps at FF and 836.6 ps of insertion. On the
+  extracted parasitics of that route (the finishing stage's report): setup -49.2 ps at SS, hold
+  -14.8 ps at SS and -7.2 ps at FF, insertion 737.4 ps and skew 271.7 ps at SS over the top's
+  sinks, 81 pins over the slew limit (runs, "Fifth top pass"). The finishing stage ran on it
+  and wrote its GDS, but no sign-off run, flat check or scan simulation has read that layout
+  yet, and the routing stage's stamp is not written (its ECO was stopped), so `make top-final`
+  would route again; `make -o top-route top-final` finishes the routed database as it is.
+- The spill arbiter's setup misses (the worst at every stage) are the 5% derate on the clock
+  path that its clock gates and its free flops do not share: the builder puts the top's clock
+  gates on a tree of their own (with the macros) and the free flops on its register tree, and
+  the two part just behind the clock mux, about 440 ps before the flops at SS. On the fifth
+  pass's global routes the latest clock arrivals at both ends of the worst path lie within 10
+  ps, but the setup check takes the capture clock 112 ps earlier (runs, "Fifth top pass"). A
+  probe that balanced the register leaves again on the global routes did not help (setup
+  -120.1 ps) and is not in the flow. Hanging the clock gates on the register tree, next to
+  their units' free flops, is the next step; it has not been tried.
 - Slew: the third pass's worst misses were nets that the router ran for 140 to 152 um on M3 in
   the 2.16 um that the slice leaves free along its sides, where no buffer can stand (runs, "Slew
   after extraction on the third pass"). The routing stage now takes M2 to M5 from those margins
@@ -112,18 +121,22 @@ Open (each stands in signoff/pending with its figure, or below):
   start, and pin hold cells and the last repair run again on those routes (commits 77b6fc0,
   f8b161b and 3e155fe). On the fourth pass that happened once, and the repair after it ended
   cleanly.
-- No post-route ECO has run. A routed database read in a new session is routed again whole by
-  the detailed router (the third pass's ECO probe, flow/top/eco.tcl: 284,089 violations at a
-  tenth of its first iteration; on the slice, track assignment of every net and a first
-  iteration like a first route; runs, "Detailed routing in a new session"). The routing stage
-  now has a hold ECO in its own session after detailed routing, on the extracted parasitics,
-  with the detailed route written before it (commit 77b9414); it has not yet run. eco.tcl
-  stays out of make.
+- No post-route ECO has run to its end. A routed database read in a new session is routed
+  again whole by the detailed router (the third pass's ECO probe, flow/top/eco.tcl: 284,089
+  violations at a tenth of its first iteration; on the slice, track assignment of every net and
+  a first iteration like a first route; runs, "Detailed routing in a new session"). The routing
+  stage's hold ECO in its own session (commit 77b9414) ran on the fifth pass: 99 register pins
+  missed hold on the extracted parasitics and got a delay cell each, but its detailed route then
+  read the whole design afresh too (pin access of every instance), and it was stopped there.
+  eco.tcl stays out of make.
 - The top's hand-off views (`make top-views`) have not been written from the third pass; those in
   the build cache are of the first routed top.
 - The top's routing stage took 3 h 19 min on twelve threads on the third pass, most of it
   detailed routing; the fourth pass's first three detailed iterations alone took 3 h 27 min on
-  fourteen threads. A pass must start in the first minutes of a session to be signed off in it.
+  fourteen threads; the fifth pass's global route and repair took 1 h 9 min and its detailed
+  routing 4 h 16 min on fourteen threads. A pass must start in the first minutes of a session,
+  and still leaves no time in it for its sign-off run; the fifth pass's is the next session's
+  first step.
 
 ## Using the repository
 
