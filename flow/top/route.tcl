@@ -406,7 +406,7 @@ proc hold_eco_on_detailed_routes {prefix} {
     }
   }
   puts "$prefix: $count cells, $cut nets lose their wires"
-  global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+  end_incremental_route
   detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 20 -verbose 1
   return $count
@@ -414,8 +414,11 @@ proc hold_eco_on_detailed_routes {prefix} {
 
 # The routed database is written before the ECO, so that a stop in it leaves the detailed
 # route. route(eco) 0 leaves the ECO out. (Set here and not in the settings, which every
-# stage reads.) The ECO has not yet run on a routed top.
-set route(eco) 1
+# stage reads.) On the fifth pass the ECO put 99 delay cells in, and its detailed route then
+# read the whole design afresh (pin access of every instance, as in a new session); it was
+# stopped there (runs, "Fifth top pass"), so it is left out until it is shown to route only
+# the cut nets.
+set route(eco) 0
 if {$route(eco)} {
   if {[hold_eco_on_detailed_routes hold_eco] > 0} {
     puts "route: [count_route_violations $build/reports/5_3_eco_drc.rpt] violations after the ECO's detailed routing"

@@ -128,7 +128,7 @@ Open (each stands in signoff/pending with its figure, or below):
   stage's hold ECO in its own session (commit 77b9414) ran on the fifth pass: 99 register pins
   missed hold on the extracted parasitics and got a delay cell each, but its detailed route then
   read the whole design afresh too (pin access of every instance), and it was stopped there.
-  eco.tcl stays out of make.
+  The routing stage now leaves the ECO out (`route(eco) 0`), and eco.tcl stays out of make.
 - The top's hand-off views (`make top-views`) have not been written from the third pass; those in
   the build cache are of the first routed top.
 - The top's routing stage took 3 h 19 min on twelve threads on the third pass, most of it
