@@ -97,9 +97,12 @@ Open (each stands in signoff/pending with its figure, or below):
   global route at setup -4.4 ps at SS, hold -11.9 ps at FF and 836.6 ps of insertion. On the
   extracted parasitics of that route (the finishing stage's report): setup -49.2 ps at SS, hold
   -14.8 ps at SS and -7.2 ps at FF, insertion 737.4 ps and skew 271.7 ps at SS over the top's
-  sinks, 81 pins over the slew limit (runs, "Fifth top pass"). The finishing stage ran on it
-  and wrote its GDS, but no sign-off run, flat check or scan simulation has read that layout
-  yet, and the routing stage's stamp is not written (its ECO was stopped), so `make top-final`
+  sinks, 81 pins over the slew limit (runs, "Fifth top pass"). Flat over the top and all
+  slices (`make check-flat-timing`, functional sessions only): setup -143.7 ps at SS (the worst
+  at scan_out[6] through slice 3's scan output), hold -14.8 ps at SS and -7.2 ps at FF,
+  insertion 819.7 ps and skew 169.2 ps at SS (third pass: 1,007.7 and 276.8 ps). The finishing
+  stage ran on it and wrote its GDS, but no sign-off run, shift-mode flat session or scan
+  simulation has read that layout yet, and the routing stage's stamp is not written (its ECO was stopped), so `make top-final`
   would route again; `make -o top-route top-final` finishes the routed database as it is.
 - The spill arbiter's setup misses (the worst at every stage) are the 5% derate on the clock
   path that its clock gates and its free flops do not share: the builder puts the top's clock
