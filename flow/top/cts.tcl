@@ -29,8 +29,21 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $slice_clocks] slice clock pins held off the tree"
 
 # Tree for the top's registers and clock gates
+#
+# With the clock gates' insertion delay in view, the builder put the 281 gates on a tree of
+# their own (clk_root, with the macros) and the 4,417 free flops on another (clk_root_regs),
+# parting just behind the clock mux, about 440 ps before the flops at SS. A path between
+# a gated and a free flop then carried the 5% derate on both unshared branches, and the
+# spill arbiter's grant paths missed setup by 49.2 ps after extraction on the fifth pass
+# (runs, "Fifth top pass"). -no_insertion_delay builds one tree over gates and free flops
+# alike, so that a gate hangs beside its unit's free flops; the leaf rounds below then
+# delay the free flops by what a gate and its branch add. On the fifth pass's placement,
+# before repair, the shared clock path of the worst hold path at SS (u_ingress/capture_data
+# into the ingress payload rows) gave back 56.1 ps of reconvergence pessimism against
+# 46.4 ps with two trees, and its hold slack rose from 16.7 to 42.8 ps (runs, "One clock
+# tree for the clock gates and the free flops (probe)").
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable \
-  -distance_between_buffers $cts(buffer_distance)
+  -no_insertion_delay -distance_between_buffers $cts(buffer_distance)
 set root_net [[[$block findInst $cts(root_cell)] findITerm Y] getNet]
 
 set dbu [$block getDbUnitsPerMicron]
@@ -141,6 +154,67 @@ proc split_long_leaves {} {
   }
   puts "cts: $leaves register leaves longer than $cts(leaf_span) um split, $count buffers added"
 }
+# Free flops apart from the clock gates beside them
+#
+# On the one tree a leaf buffer can drive clock gates and free flops together. The leaf
+# rounds below delay a clock cell only as far as the earliest of its leaves allows, and
+# the gated branches behind such a buffer come about 100 ps after its free flops, so
+# those flops stayed early (in the probe without this step, free flops 589.0 to 765.9 ps
+# at SS, mean 725.1 ps, against gated ones at 733.2 to 769.6 ps; with it, 645.0 to 763.1
+# ps, mean 745.6 ps, against 730.1 to 765.3 ps). Each such net's flops get a buffer of the
+# leaf's own cell at their centre, which the rounds can delay on its own.
+proc separate_free_flops {} {
+  global block floorplan
+  set count 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set registers {}
+    set cells 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master] || $master eq $floorplan(slice_master)} {
+        incr cells
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {$cells == 0 || [llength $registers] == 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set name clkbuf_free_$count
+    set new [odb::dbInst_create $block [$inst getMaster] $name]
+    $new setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+      [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $new setPlacementStatus PLACED
+    [$new findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$new findITerm Y] connect $output
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr count
+  }
+  puts "cts: $count leaf nets with clock gates give their free flops a buffer"
+}
+separate_free_flops
+
 set cts(leaf_span) 40
 split_long_leaves
 
