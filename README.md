@@ -12,8 +12,8 @@ slab banks and two `fakeregfile_64x64` bitmaps (80 macros in the engine).
 
 The top after detailed routing, before fill: the eight slices in a 2 x 4 array above the south
 strip, 54.8 um deep, that holds the top's own logic, with the slices' clock buffers below each
-slice (third top pass, runs/runs.rst "Third top pass: pin hold cells at the pins"). The placer
-packed the top's logic into the middle of the strip.
+slice (fifth top pass, runs/runs.rst "Fifth top pass: long leaves cut, the clock rule at the
+default width, the hold ECO"). The placer packed the top's logic into the middle of the strip.
 
 ## Targets and results
 
@@ -22,12 +22,14 @@ used. The RTL figures hold for main at commit 77b201b, whose bench, coverage and
 them again, and the top's sign-off run below passed its bench, coverage and mutant checks again
 on the same RTL. The slice's sign-off figures are those recorded in runs/signoff.csv by `signoff
 run signoff/sgm_slice.toml --record` on main at commit 793eb18, and given again (SIGNOFF PASS, 28
-checks, the same figures) by the same run on commit 8dbf6f6. The top's come from its third
-routed layout (floorplan, placement and clock tree by the flow of commit 3d0bba0, routing by that
-of commit 37a97ca, `make top-final`), read by `signoff run signoff/sgm_top.toml --record` with the
-configuration of commit e5fc563 (recorded in runs/signoff.csv), and by the project's checks and
-the scan shift simulation on the same layout. The fifth routed layout (commit bdf0d79) has only
-the finishing stage's own figures so far, in the Open list below.
+checks, the same figures) by the same run on commit 8dbf6f6. The top's come from its fifth
+routed layout (floorplan and placement as the third pass's, by the flow of commit 3d0bba0;
+clock tree and routing by the flow of commit bdf0d79, `make top-final` with the finishing stage
+on the detailed route), read by `signoff run signoff/sgm_top.toml --record` on commit 9128b11
+(recorded in runs/signoff.csv), and by the project's checks and the scan shift simulation on the
+same layout (runs/runs.rst "Fifth top pass: sign-off and the project's checks"). The sixth pass
+(commit 938bc95, one clock tree for the clock gates and the free flops) was still routing when
+these figures were written.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -42,14 +44,14 @@ the finishing stage's own figures so far, in the Open list below.
 | Slice DRC and LVS with the kit's decks | clean | clean | slice grid and clock tree | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
 | Insertion delay inside a slice (plan) | 220 ps | 276 ps at SS, 56 ps of skew | slice grid and clock tree | open |
-| Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | 1,007.7 ps and 276.8 ps at SS on the third routed top (the first routed top: 1,117.8 and 219.9 ps) | make check-clock-tree, third top pass | open |
-| Top setup and hold, every corner and mode | no negative slack | sign-off: setup -60.9 ps at SS (60 endpoints, the spill arbiter's grant paths), hold -17.7 ps at SS (80), -17.1 ps at TT (60), -27.2 ps at FF (578), the same hold misses in shift mode; no recovery, removal or output miss. Flat: func SS setup -153.8 ps at scan_out[7] through slice 3's scan output, register paths from -60.9 ps; hold -64.7 ps at FF (777 endpoints, the worst inside slice 0 from the top's dispatcher) | top sign-off run, make check-flat-timing, third top pass | open |
-| Top routing, DRC and LVS | clean | 0 router violations; routing and lvs passed; drc passed (on the 447 windows of the die's 2,232 that the command draws) | top sign-off run, third top pass | met |
-| Static IR drop, top and sum | 2.0% top, 3% sum | top 1.379% VDD, 1.274% VSS; sum 1.772% and 1.619% | top sign-off run, make check-ir-sum | met |
-| Top slew, clock slew and port skew | Liberty and the specification's limits | slew over 0.32 ns at 627 pins at SS, 316 at TT, 295 at FF (worst 0.61 ns); clock slew 162.2 ps at 32 pins at TT; port skew met | top sign-off run, third top pass | open |
-| Top netlist against the RTL (rtl) and the synthesized netlist (equiv) | proved equal | equiv 6 of 6 items, rtl 6 of 6, with the slices' scan inputs held at 0 in functional mode | top sign-off run, third top pass | met |
-| SLVT share | at most 35% of cells | slice 25.4% synthesized, 18.2% final; top 0% synthesized, 0.97% final | make check-slvt | met |
-| Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits; top and slices' final netlists: 16 chains, 8,235 bits; none wrong | make scan-sim-slice (slice at 793eb18), scripts/sim_scan_shift.sh top on the third pass | met |
+| Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | 819.7 ps and 169.2 ps at SS on the fifth routed top (third: 1,007.7 and 276.8 ps) | make check-clock-tree, fifth top pass | open |
+| Top setup and hold, every corner and mode | no negative slack | sign-off: setup -49.2 ps at SS (34 endpoints, the spill arbiter's grant paths), output setup -28.4 ps at scan_out[6], hold -14.8 ps at SS (53), -9.2 ps at TT (48), -7.2 ps at FF (89), the same hold misses in shift mode; no recovery or removal miss. Flat: func SS setup -143.7 ps at scan_out[6] through slice 3's scan output, hold -14.8 ps at SS and -7.2 ps at FF (the ingress unit's capture flops into its payload rows) | top sign-off run, make check-flat-timing, fifth top pass | open |
+| Top routing, DRC and LVS | clean | 0 router violations; routing and lvs passed; drc passed (on the 447 windows of the die's 2,232 that the command draws) | top sign-off run, fifth top pass | met |
+| Static IR drop, top and sum | 2.0% top, 3% sum | top 1.379% VDD, 1.274% VSS; sum 1.772% and 1.619% | top sign-off run, make check-ir-sum, fifth top pass | met |
+| Top slew, clock slew and port skew | Liberty and the specification's limits | slew over 0.32 ns at 81 pins at SS, 54 at TT, 53 at FF (worst 0.48 ns, at repair wire buffers); clock slew and port skew met | top sign-off run, fifth top pass | open |
+| Top netlist against the RTL (rtl) and the synthesized netlist (equiv) | proved equal | equiv 6 of 6 items, rtl 6 of 6, with the slices' scan inputs held at 0 in functional mode | top sign-off run, fifth top pass | met |
+| SLVT share | at most 35% of cells | slice 25.4% synthesized, 18.2% final; top 0% synthesized, 0.99% final | make check-slvt, fifth top pass | met |
+| Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits; top and slices' final netlists: 16 chains, 8,235 bits; none wrong | make scan-sim-slice (slice at 793eb18), scripts/sim_scan_shift.sh top on the fifth pass | met |
 | No control output unknown after reset (four-state) | none | none on the RTL, the synthesized and the final netlists | make sim-fourstate, sim-fourstate-synth, sim-fourstate-final | met |
 
 ## What is closed and what is open
@@ -63,83 +65,54 @@ levels with a shift simulation of each level's final netlist, and the slice. The
 with the bitmap grid and the new clock branches is signed off (`signoff run
 signoff/sgm_slice.toml`: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv), and its
 hand-off views are built (`make slice-views`). The top is routed with no router violation, filled
-and streamed to GDS with the slices' layout (third pass). Its sign-off run: SIGNOFF FAIL with 26 checks passed, among them drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, sdc, power and ir; open slack, clocks and electrical; and levels failed, because the slice's own sign-off report is older than a file that the slice's bench reads (the egress unit, changed by its packing in commit 3d0bba0).
+and streamed to GDS with the slices' layout (fifth pass), and its hand-off views are written from
+that layout (`make top-views`). Its sign-off run (commit 9128b11): SIGNOFF FAIL with 27 checks
+passed, among them drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, sdc,
+constrained, exceptions, power, ir and levels; open slack and electrical; clocks failed only
+because its pending row no longer had a miss under it (clock slew is now met), and that row is
+removed.
 
 Open (each stands in signoff/pending with its figure, or below):
-- The top is not signed off. Timing on the third pass: setup -60.9 ps at SS in the spill
-  arbiter's grant paths, where 134.9 ps of clock skew inside the unit take the margin; hold
-  -27.2 ps at FF at 578 endpoints (the slices' dispatchers into slice 0's port inputs, the
-  distributor into slice 0's queue rows), -17.7 ps at SS and -17.1 ps at TT, the same in shift
-  mode, so shift mode is not closed either. Slew over the limit at 627 pins at SS (the worst at
-  repair's wire buffers, 0.61 ns), clock slew over 60 ps at 32 pins at TT (162.2 ps).
-- The check levels failed in the top's run: the slice's sign-off report then in use (commit
-  793eb18) predated the egress unit's packing, and the egress unit is among the slice bench's
-  files. The slice's run has since been repeated on commit 8dbf6f6 (SIGNOFF PASS); the top's run
-  has not been repeated after it.
-- The clock tree: insertion 1,007.7 ps and skew 276.8 ps at SS, flat over the top and all
-  slices on the third pass, against 595 and 100 ps. The slices' pins come 547 to 567 ps after
-  `clk` on the clock tree stage's estimate against the plan's 360 ps (the clock mux alone costs
-  101 ps, and the path runs to the middle of the strip and back out), and the third pass's global
-  routes added up to 215 ps more on the south branch (runs, "Clock arrivals along the trunk").
-  The fourth pass gave the tree above the registers twice the width and spacing, which brought
-  insertion at its last global route to 775.3 ps with 264.0 ps of skew (third pass 937.8 and
-  342.6 ps); the slice's own 276 ps are over the plan's 220 ps.
-- Clock slew: the third pass's 32 register clock pins over 60 ps at TT hang on ten nets, nine of
-  them leaves strung 54 to 138 um along the top's register strips or across the channel to four
-  lockup latches (runs, "Clock slew at the top's register leaves"). The clock tree stage now cuts
-  every leaf longer than 40 um into runs with a buffer each (commit b72a95d): on the clock tree
-  stage's estimate no register clock pin is then over 60 ps (26 without), with insertion and
-  skew unchanged. The fifth pass's layout has that clock tree; its clock slew has not yet been
-  read by a sign-off run.
-- The fifth pass (commit bdf0d79: long leaves cut, the clock rule at the default width with
-  double spacing) is routed with no router violation: detailed routing converged in eight
-  iterations (42,500, 7,085, 6,579, 176, 16, 1, 1, 0; 4 h 16 min on fourteen threads) from a
-  global route at setup -4.4 ps at SS, hold -11.9 ps at FF and 836.6 ps of insertion. On the
-  extracted parasitics of that route (the finishing stage's report): setup -49.2 ps at SS, hold
-  -14.8 ps at SS and -7.2 ps at FF, insertion 737.4 ps and skew 271.7 ps at SS over the top's
-  sinks, 81 pins over the slew limit (runs, "Fifth top pass"). Flat over the top and all
-  slices (`make check-flat-timing`, functional sessions only): setup -143.7 ps at SS (the worst
-  at scan_out[6] through slice 3's scan output), hold -14.8 ps at SS and -7.2 ps at FF,
-  insertion 819.7 ps and skew 169.2 ps at SS (third pass: 1,007.7 and 276.8 ps). The finishing
-  stage ran on it and wrote its GDS, but no sign-off run, shift-mode flat session or scan
-  simulation has read that layout yet, and the routing stage's stamp is not written (its ECO was stopped), so `make top-final`
-  would route again; `make -o top-route top-final` finishes the routed database as it is.
-- The spill arbiter's setup misses (the worst at every stage) are the 5% derate on the clock
-  path that its clock gates and its free flops do not share: the builder puts the top's clock
-  gates on a tree of their own (with the macros) and the free flops on its register tree, and
-  the two part just behind the clock mux, about 440 ps before the flops at SS. On the fifth
-  pass's global routes the latest clock arrivals at both ends of the worst path lie within 10
-  ps, but the setup check takes the capture clock 112 ps earlier (runs, "Fifth top pass"). A
-  probe that balanced the register leaves again on the global routes did not help (setup
-  -120.1 ps) and is not in the flow. Hanging the clock gates on the register tree, next to
-  their units' free flops, is the next step; it has not been tried.
-- Slew: the third pass's worst misses were nets that the router ran for 140 to 152 um on M3 in
-  the 2.16 um that the slice leaves free along its sides, where no buffer can stand (runs, "Slew
-  after extraction on the third pass"). The routing stage now takes M2 to M5 from those margins
-  and repairs slew to a limit 20% below the Liberty's (commit fbc54f3): 9 pins were over the
-  limit at the fourth pass's last global route (worst 356.4 ps, a lockup latch's clock); the
-  effect after extraction is not yet known.
-- The routing stage's incremental global routes can end with a few gcells over capacity in the
-  strip, which stops the router (GRT-0116); the design is then routed globally again from the
-  start, and pin hold cells and the last repair run again on those routes (commits 77b6fc0,
-  f8b161b and 3e155fe). On the fourth pass that happened once, and the repair after it ended
-  cleanly.
-- No post-route ECO has run to its end. A routed database read in a new session is routed
-  again whole by the detailed router (the third pass's ECO probe, flow/top/eco.tcl: 284,089
-  violations at a tenth of its first iteration; on the slice, track assignment of every net and
-  a first iteration like a first route; runs, "Detailed routing in a new session"). The routing
-  stage's hold ECO in its own session (commit 77b9414) ran on the fifth pass: 99 register pins
-  missed hold on the extracted parasitics and got a delay cell each, but its detailed route then
-  read the whole design afresh too (pin access of every instance), and it was stopped there.
-  The routing stage now leaves the ECO out (`route(eco) 0`), and eco.tcl stays out of make.
-- The top's hand-off views (`make top-views`) have not been written from the third pass; those in
-  the build cache are of the first routed top.
-- The top's routing stage took 3 h 19 min on twelve threads on the third pass, most of it
-  detailed routing; the fourth pass's first three detailed iterations alone took 3 h 27 min on
-  fourteen threads; the fifth pass's global route and repair took 1 h 9 min and its detailed
-  routing 4 h 16 min on fourteen threads. A pass must start in the first minutes of a session,
-  and still leaves no time in it for its sign-off run; the fifth pass's is the next session's
-  first step.
+- The top is not signed off. Timing on the fifth pass at sign-off: setup -49.2 ps at SS at 34
+  endpoints, the spill arbiter's grant paths; output setup -28.4 ps at `scan_out[6]`, from
+  slice 3's scan output; hold -14.8 ps at SS (53 endpoints), -9.2 ps at TT (48) and -7.2 ps at
+  FF (89), all from the ingress unit's free capture flops into its payload rows behind clock
+  gates, the same in shift mode, so shift mode is not closed either. Slew over the limit at 81
+  pins at SS (worst 0.48 ns at repair wire buffers' inputs).
+- The clock trees as the builder made them: the clock gates on one tree and the free flops on
+  another, parting just behind the clock mux, about 440 ps above the flops at SS. Both the setup
+  misses (free `grant_q` into gated flops) and the hold misses (free capture flops into gated
+  payload rows, launch clock 615.4 ps, capture 753.8 ps) run between the two trees. The clock
+  tree stage now builds one tree over gates and free flops and gives free flops beside gates a
+  leaf buffer of their own (commit 938bc95; runs, "One clock tree for the clock gates and the
+  free flops (probe)": on the fifth pass's placement the worst hold path gains 26 ps at SS before
+  repair). The sixth pass, on that stage, was routing when this was written; its figures are not
+  yet known.
+- Flat timing over the top and all slices (`make check-flat-timing`, fifth pass): setup -143.7 ps
+  at SS at `scan_out[6]`, 115 ps worse than the top's own reading with the slice's Liberty view.
+  Most of the gap lies inside the slice: flat, the clock reaches the chain's last flop 271.2 ps
+  after the slice's clock pin, where the slice's view session gives 211.5 ps. The cause is not
+  settled; the top's timing on the slice views is to that extent optimistic on paths out of a
+  slice.
+- The clock tree: insertion 819.7 ps and skew 169.2 ps at SS, flat over the top and all slices
+  on the fifth pass (third pass 1,007.7 and 276.8 ps), against 595 and 100 ps. The slices' pins
+  come about 545 ps after `clk` (the clock mux alone costs 100 ps, and the port's repeaters
+  150 ps); the slice's own 276 ps are over the plan's 220 ps.
+- Slew: the fifth pass's 81 pins over the limit lie at repair wire buffers' inputs (worst
+  wire21028/A, 0.48 ns; third pass 627 pins, 0.61 ns), after the routing stage took M2 to M5 from
+  the slices' side margins and repairs slew to 20% under the Liberty's limit (commit fbc54f3).
+- The routing stage's incremental global routes end with a few gcells over capacity in the
+  strip on most passes, which stops the router (GRT-0116); the design is then routed globally
+  again from the start (about 8 minutes each), and pin hold cells and the last repair run again
+  on those routes. On the fifth pass that happened three times.
+- No post-route ECO has run to its end. A routed database read in a new session was routed again
+  whole by the detailed router on the third pass's probe (flow/top/eco.tcl: 284,089 violations at
+  a tenth of its first iteration), and the routing stage's in-session hold ECO (fifth pass, 99
+  delay cells) was stopped for time in its detailed router's start (pin access of every
+  instance). The routing stage leaves the ECO out (`route(eco) 0`), and eco.tcl stays out of make.
+- The top's routing stage takes most of a session: on the fifth pass global route and repair
+  1 h 9 min and detailed routing 4 h 16 min on fourteen threads. A pass must start early in a
+  session and leaves no time in it for its sign-off run.
 
 ## Using the repository
 
