@@ -39,8 +39,18 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
 # Extracted parasitics
+#
+# extract_parasitics leaves its result in the database, not in the timer: until it is
+# written out and read back as SPEF, every arc is timed with pin loads alone. The views
+# up to commit 675c4aa were written so: at SS the latest arrival at the scan outputs was
+# 310.5 ps after the clock pin, against 439.2 ps with the wires read back, and the clock
+# buffer after the pin drove 4.5 fF against 7.9 fF; the top's flat timing showed it as a
+# gap of 115 ps at scan_out[6] (runs, "Slice views without wires").
 source $kit/setRC.tcl
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/${design}_$view.spef
+read_spef $build/${design}_$view.spef
+file delete $build/${design}_$view.spef
 
 write_timing_model -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib
 puts "views: $build/${design}_$view.lib"

@@ -40,8 +40,15 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
 # Extracted parasitics
+#
+# extract_parasitics leaves its result in the database, not in the timer: until it is
+# written out and read back as SPEF, every arc is timed with pin loads alone, as the views
+# of both levels up to commit 675c4aa were (runs, "Slice views without wires").
 set_flow_settings
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/${design}_$view.spef
+read_spef $build/${design}_$view.spef
+file delete $build/${design}_$view.spef
 
 write_timing_model -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib
 puts "views: $build/${design}_$view.lib"
