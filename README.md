@@ -27,9 +27,12 @@ routed layout (floorplan and placement as the third pass's, by the flow of commi
 clock tree and routing by the flow of commit bdf0d79, `make top-final` with the finishing stage
 on the detailed route), read by `signoff run signoff/sgm_top.toml --record` on commit 9128b11
 (recorded in runs/signoff.csv), and by the project's checks and the scan shift simulation on the
-same layout (runs/runs.rst "Fifth top pass: sign-off and the project's checks"). The sixth pass
-(commit 938bc95, one clock tree for the clock gates and the free flops) was still routing when
-these figures were written.
+same layout (runs/runs.rst "Fifth top pass: sign-off and the project's checks"). That run, and
+every stage of the top up to it, read slice views that had been timed without wires (runs/runs.rst
+"Slice views without wires"): its figures on paths into and out of the slices are optimistic,
+while the flat figures (both netlists and SPEFs) do not use the views. The sixth pass (commit
+3bf16cd: views from extracted parasitics, one clock tree for the clock gates and the free flops)
+was still running when these figures were written.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -66,7 +69,7 @@ with the bitmap grid and the new clock branches is signed off (`signoff run
 signoff/sgm_slice.toml`: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv), and its
 hand-off views are built (`make slice-views`). The top is routed with no router violation, filled
 and streamed to GDS with the slices' layout (fifth pass), and its hand-off views are written from
-that layout (`make top-views`). Its sign-off run (commit 9128b11): SIGNOFF FAIL with 27 checks
+that layout (`make top-views`, again after the views fix of commit 3bf16cd). Its sign-off run (commit 9128b11): SIGNOFF FAIL with 27 checks
 passed, among them drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, sdc,
 constrained, exceptions, power, ir and levels; open slack and electrical; clocks failed only
 because its pending row no longer had a miss under it (clock slew is now met), and that row is
@@ -90,10 +93,11 @@ Open (each stands in signoff/pending with its figure, or below):
   yet known.
 - Flat timing over the top and all slices (`make check-flat-timing`, fifth pass): setup -143.7 ps
   at SS at `scan_out[6]`, 115 ps worse than the top's own reading with the slice's Liberty view.
-  Most of the gap lies inside the slice: flat, the clock reaches the chain's last flop 271.2 ps
-  after the slice's clock pin, where the slice's view session gives 211.5 ps. The cause is not
-  settled; the top's timing on the slice views is to that extent optimistic on paths out of a
-  slice.
+  The views of both levels had been written with pin loads alone, since `extract_parasitics`
+  does not hand its result to the timer (at SS the slice's max clock tree path was 202.2 ps in
+  the old view, 255.1 ps once the SPEF is read back, and its scan output arc 283.3 against
+  352.1 ps). The views scripts now read the SPEF back (commit 3bf16cd), the views of both
+  levels are written again, and the sixth pass starts from the floorplan on them.
 - The clock tree: insertion 819.7 ps and skew 169.2 ps at SS, flat over the top and all slices
   on the fifth pass (third pass 1,007.7 and 276.8 ps), against 595 and 100 ps. The slices' pins
   come about 545 ps after `clk` (the clock mux alone costs 100 ps, and the port's repeaters
@@ -105,11 +109,13 @@ Open (each stands in signoff/pending with its figure, or below):
   strip on most passes, which stops the router (GRT-0116); the design is then routed globally
   again from the start (about 8 minutes each), and pin hold cells and the last repair run again
   on those routes. On the fifth pass that happened three times.
-- No post-route ECO has run to its end. A routed database read in a new session was routed again
-  whole by the detailed router on the third pass's probe (flow/top/eco.tcl: 284,089 violations at
-  a tenth of its first iteration), and the routing stage's in-session hold ECO (fifth pass, 99
-  delay cells) was stopped for time in its detailed router's start (pin access of every
-  instance). The routing stage leaves the ECO out (`route(eco) 0`), and eco.tcl stays out of make.
+- No post-route ECO has run to its end. A routed database read in a new session is routed again
+  whole by the detailed router: flow/top/eco.tcl on the fifth pass's detailed route put in 99
+  delay cells, cut the wires of 33 nets, and its detailed router then assigned tracks to every
+  net and read 293,384 violations at a tenth of its first iteration (the third pass's probe:
+  284,089), so it was stopped (runs, "Hold ECO in a new session on the fifth pass (probe)"). The
+  routing stage's in-session hold ECO (fifth pass) was stopped for time at its detailed router's
+  start. The routing stage leaves the ECO out (`route(eco) 0`), and eco.tcl stays out of make.
 - The top's routing stage takes most of a session: on the fifth pass global route and repair
   1 h 9 min and detailed routing 4 h 16 min on fourteen threads. A pass must start early in a
   session and leaves no time in it for its sign-off run.
