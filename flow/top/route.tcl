@@ -415,14 +415,21 @@ proc hold_eco_on_detailed_routes {prefix} {
 # The routed database is written before the ECO, so that a stop in it leaves the detailed
 # route. route(eco) 0 leaves the ECO out. (Set here and not in the settings, which every
 # stage reads.) On the fifth pass the ECO put 99 delay cells in, and its detailed route then
-# read the whole design afresh (pin access of every instance, as in a new session); it was
-# stopped there (runs, "Fifth top pass"), so it is left out until it is shown to route only
-# the cut nets.
-set route(eco) 0
+# began with pin access of every instance; it was stopped there for time, before its first
+# iteration (runs, "Fifth top pass"). In a new session the detailed router takes every net up
+# again (runs, "Hold ECO in a new session on the fifth pass (probe)"), so the routing session
+# is the one place left to try it. The database is written again only if the ECO's detailed
+# route ends with no violation.
+set route(eco) 1
 if {$route(eco)} {
   if {[hold_eco_on_detailed_routes hold_eco] > 0} {
-    puts "route: [count_route_violations $build/reports/5_3_eco_drc.rpt] violations after the ECO's detailed routing"
-    check_antennas -report_file $build/reports/5_3_antenna.rpt
-    write_db $build/5_2_route.odb
+    set violations [count_route_violations $build/reports/5_3_eco_drc.rpt]
+    puts "route: $violations violations after the ECO's detailed routing"
+    if {$violations == 0} {
+      check_antennas -report_file $build/reports/5_3_antenna.rpt
+      write_db $build/5_2_route.odb
+    } else {
+      puts "route: the ECO's detailed route is not written; 5_2_route.odb stays the detailed route before it"
+    }
   }
 }
