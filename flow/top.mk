@@ -69,7 +69,7 @@ top-timing: top-place
 # The slice layout that the top's GDS takes in
 TOP_SLICE_GDS ?= build/sgm_slice/6_final.gds
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 
 # Clock tree, with setup and hold repair against it. The scan chains are taken in the
 # order of the tree's leaves, and the chain list is written again.
@@ -79,11 +79,17 @@ top-cts: top-place
 	  -o $(TOP_BUILD)/scan_chains.txt -- \
 	  env TOP_THREADS=6 $(TOP_RUN) $(TOP_BUILD)/logs/5_cts.log flow/top/cts.tcl
 
-# Global route, repair on its wires, antennas, detailed route
-top-route: top-cts
-	$(STAGE) $(TOP_BUILD)/.route.stamp -i flow/top/route.tcl -i flow/top/hold.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
-	  -i $(TOP_BUILD)/5_cts.odb -o $(TOP_BUILD)/5_1_grt.odb -o $(TOP_BUILD)/5_2_route.odb -- \
-	  env TOP_THREADS=14 $(TOP_RUN) $(TOP_BUILD)/logs/5_route.log flow/top/route.tcl
+# Global route, repair on its wires, antennas
+top-grt: top-cts
+	$(STAGE) $(TOP_BUILD)/.grt.stamp -i flow/top/route.tcl -i flow/top/hold.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
+	  -i $(TOP_BUILD)/5_cts.odb -o $(TOP_BUILD)/5_1_grt.odb -- \
+	  env TOP_THREADS=14 $(TOP_RUN) $(TOP_BUILD)/logs/5_1_grt.log flow/top/route.tcl
+
+# Detailed route from the global route's database, in a stage of its own
+top-route: top-grt
+	$(STAGE) $(TOP_BUILD)/.route.stamp -i flow/top/droute.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
+	  -i $(TOP_BUILD)/5_1_grt.odb -o $(TOP_BUILD)/5_2_route.odb -- \
+	  env TOP_THREADS=14 $(TOP_RUN) $(TOP_BUILD)/logs/5_2_route.log flow/top/droute.tcl
 
 # Fill, final database and GDS with the slices' layout
 top-final: top-route

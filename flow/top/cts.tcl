@@ -97,6 +97,7 @@ proc split_long_leaves {} {
   global block cts dbu floorplan
   set count 0
   set leaves 0
+  set feeds 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
@@ -124,6 +125,7 @@ proc split_long_leaves {} {
     set runs [expr {min([llength $sinks], int(ceil($span / $cts(leaf_span))))}]
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
     set input_net [[$inst findITerm A] getNet]
+    set upper [$input_net getFirstOutput]
     set total [llength $sorted]
     incr leaves
     for {set run 0} {$run < $runs} {incr run} {
@@ -132,15 +134,29 @@ proc split_long_leaves {} {
       set group [lrange $sorted $first $last]
       set x [expr {round(([tcl::mathfunc::min {*}[lmap s $group {lindex $s 1}]] + [tcl::mathfunc::max {*}[lmap s $group {lindex $s 1}]]) / 2.0)}]
       set y [expr {round(([tcl::mathfunc::min {*}[lmap s $group {lindex $s 2}]] + [tcl::mathfunc::max {*}[lmap s $group {lindex $s 2}]]) / 2.0)}]
+      # A run's buffer that stands further from the leaf's driver than the repeater distance
+      # is fed through repeaters of its own
+      set feed $input_net
+      if {$upper ne "NULL"} {
+        lassign [pin_centre $upper] upper_x upper_y
+        if {abs($x - $upper_x) + abs($y - $upper_y) > $cts(repeater_distance) * $dbu} {
+          set feed [trunk_path clkbuf_feed_${leaves}_$run $upper_x $upper_y $x $y $input_net]
+          incr feeds
+        }
+      }
       if {$run == 0} {
         $inst setLocation $x $y
+        if {$feed ne $input_net} {
+          [$inst findITerm A] disconnect
+          [$inst findITerm A] connect $feed
+        }
         continue
       }
       set name clkbuf_split_$count
       set new [odb::dbInst_create $block [$inst getMaster] $name]
       $new setLocation $x $y
       $new setPlacementStatus PLACED
-      [$new findITerm A] connect $input_net
+      [$new findITerm A] connect $feed
       set output [odb::dbNet_create $block ${name}_clk]
       $output setSigType CLOCK
       [$new findITerm Y] connect $output
@@ -152,7 +168,7 @@ proc split_long_leaves {} {
       incr count
     }
   }
-  puts "cts: $leaves register leaves longer than $cts(leaf_span) um split, $count buffers added"
+  puts "cts: $leaves register leaves longer than $cts(leaf_span) um split, $count buffers added, $feeds runs fed through repeaters"
 }
 # Free flops apart from the clock gates beside them
 #
