@@ -92,7 +92,10 @@ proc trunk_path {name from_x from_y to_x to_y input_net} {
 # estimate, the register clock pins over 60 ps fell from 26 to none (worst 48.6 ps), with
 # insertion and skew at SS unchanged (745.4 and 232.8 ps; runs, "Clock slew at the top's
 # register leaves"). cts(leaf_span) is set here and not in the settings, which every
-# stage reads.
+# stage reads. On the sixth pass's global route the runs of one leaf of 518 um, all fed
+# from the leaf's input net, left that net with slews of 413 to 431 ps at four buffers'
+# inputs; a run that stands further than the repeater distance from the leaf's driver is
+# now fed through repeaters.
 proc split_long_leaves {} {
   global block cts dbu floorplan
   set count 0
