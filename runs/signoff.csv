@@ -27,8 +27,8 @@ sgm_top,exceptions,8
 sgm_top,hold_slack_ns,-0.014764
 sgm_top,max_delays_ns,12.6091
 sgm_top,period_ns,1.111
-sgm_top,power_mw,571.34
-sgm_top,setup_slack_ns,-0.049173
+sgm_top,power_mw,571.406
+sgm_top,setup_slack_ns,-0.146797
 sgm_top,synth_cells,50930
 sgm_top,timed_endpoints,81771
 sgm_top,wire_length_um,1.19131e+06

@@ -25,12 +25,12 @@ run signoff/sgm_slice.toml --record` on main at commit 793eb18, and given again 
 checks, the same figures) by the same run on commit 8dbf6f6. The top's come from its fifth
 routed layout (floorplan and placement as the third pass's, by the flow of commit 3d0bba0;
 clock tree and routing by the flow of commit bdf0d79, `make top-final` with the finishing stage
-on the detailed route), read by `signoff run signoff/sgm_top.toml --record` on commit 9128b11
-(recorded in runs/signoff.csv), and by the project's checks and the scan shift simulation on the
-same layout (runs/runs.rst "Fifth top pass: sign-off and the project's checks"). That run, and
-every stage of the top up to it, read slice views that had been timed without wires (runs/runs.rst
-"Slice views without wires"): its figures on paths into and out of the slices are optimistic,
-while the flat figures (both netlists and SPEFs) do not use the views. The sixth pass (commit
+on the detailed route), read by `signoff run signoff/sgm_top.toml --record` on commit bbaa5a7 with the slice views
+written again from extracted parasitics (recorded in runs/signoff.csv), and by the project's
+checks and the scan shift simulation on the same layout (runs/runs.rst "Fifth top pass: sign-off
+and the project's checks"). Every stage of that layout read slice views that had been timed
+without wires (runs/runs.rst "Slice views without wires"); the sign-off run of record reads the
+corrected views, and the flat figures (both netlists and SPEFs) use no view. The sixth pass (commit
 3bf16cd: views from extracted parasitics, one clock tree for the clock gates and the free flops)
 was still running when these figures were written.
 
@@ -48,10 +48,10 @@ was still running when these figures were written.
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
 | Insertion delay inside a slice (plan) | 220 ps | 276 ps at SS, 56 ps of skew | slice grid and clock tree | open |
 | Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | 819.7 ps and 169.2 ps at SS on the fifth routed top (third: 1,007.7 and 276.8 ps) | make check-clock-tree, fifth top pass | open |
-| Top setup and hold, every corner and mode | no negative slack | sign-off: setup -49.2 ps at SS (34 endpoints, the spill arbiter's grant paths), output setup -28.4 ps at scan_out[6], hold -14.8 ps at SS (53), -9.2 ps at TT (48), -7.2 ps at FF (89), the same hold misses in shift mode; no recovery or removal miss. Flat: func SS setup -143.7 ps at scan_out[6] through slice 3's scan output, hold -14.8 ps at SS and -7.2 ps at FF (the ingress unit's capture flops into its payload rows) | top sign-off run, make check-flat-timing, fifth top pass | open |
+| Top setup and hold, every corner and mode | no negative slack | sign-off: setup -49.2 ps at SS (35 endpoints, the spill arbiter's grant paths), output setup -146.8 ps at SS (6 endpoints, the slices' scan outputs, the worst scan_out[6]), hold -14.8 ps at SS (53), -9.2 ps at TT (48), -7.2 ps at FF (89), the same hold misses in shift mode; no recovery or removal miss. Flat: func SS setup -143.7 ps at scan_out[6] through slice 3's scan output, hold -14.8 ps at SS and -7.2 ps at FF (the ingress unit's capture flops into its payload rows) | top sign-off run, make check-flat-timing, fifth top pass | open |
 | Top routing, DRC and LVS | clean | 0 router violations; routing and lvs passed; drc passed (on the 447 windows of the die's 2,232 that the command draws) | top sign-off run, fifth top pass | met |
 | Static IR drop, top and sum | 2.0% top, 3% sum | top 1.379% VDD, 1.274% VSS; sum 1.772% and 1.619% | top sign-off run, make check-ir-sum, fifth top pass | met |
-| Top slew, clock slew and port skew | Liberty and the specification's limits | slew over 0.32 ns at 81 pins at SS, 54 at TT, 53 at FF (worst 0.48 ns, at repair wire buffers); clock slew and port skew met | top sign-off run, fifth top pass | open |
+| Top slew, clock slew and port skew | Liberty and the specification's limits | slew over 0.32 ns at 93 pins at SS, 54 at TT, 53 at FF (worst 0.48 ns, at repair wire buffers); clock slew and port skew met | top sign-off run, fifth top pass | open |
 | Top netlist against the RTL (rtl) and the synthesized netlist (equiv) | proved equal | equiv 6 of 6 items, rtl 6 of 6, with the slices' scan inputs held at 0 in functional mode | top sign-off run, fifth top pass | met |
 | SLVT share | at most 35% of cells | slice 25.4% synthesized, 18.2% final; top 0% synthesized, 0.99% final | make check-slvt, fifth top pass | met |
 | Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits; top and slices' final netlists: 16 chains, 8,235 bits; none wrong | make scan-sim-slice (slice at 793eb18), scripts/sim_scan_shift.sh top on the fifth pass | met |
@@ -69,18 +69,19 @@ with the bitmap grid and the new clock branches is signed off (`signoff run
 signoff/sgm_slice.toml`: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv), and its
 hand-off views are built (`make slice-views`). The top is routed with no router violation, filled
 and streamed to GDS with the slices' layout (fifth pass), and its hand-off views are written from
-that layout (`make top-views`, again after the views fix of commit 3bf16cd). Its sign-off run (commit 9128b11): SIGNOFF FAIL with 27 checks
-passed, among them drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, sdc,
-constrained, exceptions, power, ir and levels; open slack and electrical; clocks failed only
-because its pending row no longer had a miss under it (clock slew is now met), and that row is
-removed.
+that layout (`make top-views`, again after the views fix of commit 3bf16cd). Its sign-off run of record (commit bbaa5a7): SIGNOFF OPEN with 28
+checks passed, among them drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, sdc,
+constrained, exceptions, clocks (clock slew is now met), power, ir and levels; open slack and
+electrical. (The run on commit 9128b11 with the old views had failed clocks only on its then
+stale pending row.)
 
 Open (each stands in signoff/pending with its figure, or below):
-- The top is not signed off. Timing on the fifth pass at sign-off: setup -49.2 ps at SS at 34
-  endpoints, the spill arbiter's grant paths; output setup -28.4 ps at `scan_out[6]`, from
-  slice 3's scan output; hold -14.8 ps at SS (53 endpoints), -9.2 ps at TT (48) and -7.2 ps at
+- The top is not signed off. Timing on the fifth pass at sign-off: setup -49.2 ps at SS at 35
+  endpoints, the spill arbiter's grant paths; output setup -146.8 ps at SS at 6 of the
+  `scan_out` ports, from the slices' scan outputs (the chains end in the slices, far from the
+  ports); hold -14.8 ps at SS (53 endpoints), -9.2 ps at TT (48) and -7.2 ps at
   FF (89), all from the ingress unit's free capture flops into its payload rows behind clock
-  gates, the same in shift mode, so shift mode is not closed either. Slew over the limit at 81
+  gates, the same in shift mode, so shift mode is not closed either. Slew over the limit at 93
   pins at SS (worst 0.48 ns at repair wire buffers' inputs).
 - The clock trees as the builder made them: the clock gates on one tree and the free flops on
   another, parting just behind the clock mux, about 440 ps above the flops at SS. Both the setup
@@ -102,7 +103,7 @@ Open (each stands in signoff/pending with its figure, or below):
   on the fifth pass (third pass 1,007.7 and 276.8 ps), against 595 and 100 ps. The slices' pins
   come about 545 ps after `clk` (the clock mux alone costs 100 ps, and the port's repeaters
   150 ps); the slice's own 276 ps are over the plan's 220 ps.
-- Slew: the fifth pass's 81 pins over the limit lie at repair wire buffers' inputs (worst
+- Slew: the fifth pass's 93 pins over the limit (81 with the old slice views) lie at repair wire buffers' inputs (worst
   wire21028/A, 0.48 ns; third pass 627 pins, 0.61 ns), after the routing stage took M2 to M5 from
   the slices' side margins and repairs slew to 20% under the Liberty's limit (commit fbc54f3).
 - The routing stage's incremental global routes end with a few gcells over capacity in the
