@@ -42,7 +42,7 @@ was still running when these figures were written.
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
 | Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
 | Slice placed setup slack at SS, ideal clock | trial target -56 ps | +98.8 ps | slice grid and clock tree | met |
-| Top placed setup slack at SS, ideal clock | trial target -56 ps | -11.2 ps (lockup latches into the slices); functional paths +82.0 ps | top placement, count-table stage | met |
+| Top placed setup slack at SS, ideal clock | trial target -56 ps | -43.3 ps with the slice views of commit 3bf16cd (at u_slice_0/scan_in[0], a lockup latch into a slice); -11.2 ps with the old views, functional paths +82.0 ps | top placement of the sixth pass; count-table stage | met |
 | Slice setup and hold, extracted, every corner and mode | no negative slack | +51.5 ps setup (SS), +8.8 ps hold (FF) | slice grid and clock tree | met |
 | Slice DRC and LVS with the kit's decks | clean | clean | slice grid and clock tree | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
@@ -133,6 +133,7 @@ the project's sign-off. `rumur` (Debian) is needed for `make model` alone.
 | `make kit` | the ASAP7 platform copy under build/kit without `fakeram_256x128` |
 | `make slice-place`, `make top-place` | each level through placement; every stage saves its database under build/ and is redone only when its inputs' content changes |
 | `make slice-views`, `make top-final` | each level to GDS; the slice's LEF and one Liberty view a corner |
+| `make top-grt`, `make top-route` | the top's global route with its repairs, then its detailed route from that database, each a stage of its own |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's checks and the scan shift simulation |
 | `make checks`, `make checks-negative` | the project's own checks beside sign-off, and a planted fault for each |
