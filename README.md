@@ -31,8 +31,10 @@ checks and the scan shift simulation on the same layout (runs/runs.rst "Fifth to
 and the project's checks"). Every stage of that layout read slice views that had been timed
 without wires (runs/runs.rst "Slice views without wires"); the sign-off run of record reads the
 corrected views, and the flat figures (both netlists and SPEFs) use no view. The sixth pass (commit
-3bf16cd: views from extracted parasitics, one clock tree for the clock gates and the free flops)
-was still running when these figures were written.
+4317e89: views from extracted parasitics, one clock tree for the clock gates and the free flops)
+reached its global route; the seventh (commit 831c180: the same, with a cut leaf's far runs fed
+through repeaters) passed its global route stage (setup 0.0 ps at SS, hold -14.1 ps at FF) and
+was in detailed routing when these figures were written (runs/runs.rst "Seventh top pass").
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -90,8 +92,8 @@ Open (each stands in signoff/pending with its figure, or below):
   tree stage now builds one tree over gates and free flops and gives free flops beside gates a
   leaf buffer of their own (commit 938bc95; runs, "One clock tree for the clock gates and the
   free flops (probe)": on the fifth pass's placement the worst hold path gains 26 ps at SS before
-  repair). The sixth pass, on that stage, was routing when this was written; its figures are not
-  yet known.
+  repair). The sixth and seventh passes run on that stage; neither has been
+  routed in detail yet.
 - Flat timing over the top and all slices (`make check-flat-timing`, fifth pass): setup -143.7 ps
   at SS at `scan_out[6]`, 115 ps worse than the top's own reading with the slice's Liberty view.
   The views of both levels had been written with pin loads alone, since `extract_parasitics`
