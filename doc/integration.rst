@@ -160,9 +160,9 @@ Scan and test
      - 1
      - ``scan_clk``, 10 ns
 
-Scan is full, with 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge. Each
-chain passes a share of the top's flops and one of the two chains of one slice, with a lockup latch
-where it crosses a partition edge. ``test_mode`` also bypasses the reset synchronizer, whose two
+Scan is full, with 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south edge beside
+the southwest corner. Each chain passes one of the two chains of one slice and then a share of the
+top's flops, with a lockup latch where it crosses a partition edge. ``test_mode`` also bypasses the reset synchronizer, whose two
 flops are not on a chain. While ``test_mode`` is 1 the engine's outputs toggle with the shifted
 data, and the chip must ignore them.
 
@@ -170,8 +170,9 @@ Pins and layers
 ===============
 
 The ingress, egress and spill pins are on the south edge, spread along it in four spans, one under
-each column of slices, with ``clk`` at the southwest corner. The AHB pins, ``scan_clk``, ``rst_n``,
-``test_mode``, ``scan_en`` and the scan chains are on the west edge. The north and east edges carry
+each column of slices, with ``clk`` at the southwest corner and, east of it on the same edge,
+``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chains. The AHB pins are on the west
+edge. The north and east edges carry
 no pins. The order along each edge is given in the specification (section Floorplan).
 
 The engine routes signals on M1 to M7 and uses M8 and M9 for power. The chip routes nothing

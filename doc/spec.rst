@@ -1049,9 +1049,11 @@ minimum length and the port rules after reset are given in the interface specifi
 Scan
 ----
 
-Scan is 16 chains at the top, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 2 *s* + *c* passes a
-share of the top's flops and chain *c* of slice *s*, which has two (``scan_in[1:0]``,
-``scan_out[1:0]``). A lockup latch (``DLLx1``) sits where a chain crosses a partition edge. With
+Scan is 16 chains at the top, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 2 *s* + *c* passes
+chain *c* of slice *s*, which has two (``scan_in[1:0]``, ``scan_out[1:0]``), and then a share of the
+top's flops, so that it ends on a top flop in the strip and not on a slice's scan output, which
+crosses the slice and the strip to the port. A lockup latch (``DLLx1``, on the slice's clock) sits
+where a chain crosses a partition edge, into the slice and out of it. With
 the 19,316 flops of the top synthesis and the 4,190 of each slice's first synthesis, a chain holds
 about 1,200 of the top's flops and 2,095 of a slice's, about 3,300 flops in all. In RTL the slice
 chains are wired through and the scan outputs read zero, because scan is stitched on the layout.

@@ -2,8 +2,9 @@
 #
 # A scan link is a flop-to-flop path with no logic, so a link between two leaves of the
 # tree needs hold buffers against their skew and the derate on their unshared clock
-# path. Each chain keeps its flops, its ends and its length, and takes its flops one
-# leaf after another, in the order in which the placed chain first reached each leaf.
+# path. Each chain keeps its flops, its ends and its length, and takes the flops behind
+# its slice one leaf after another, in the order in which the placed chain first reached
+# each leaf; the head flop before the slice keeps its place.
 proc reorder_top_scan {listing} {
   set block [ord::get_db_block]
 
@@ -25,40 +26,64 @@ proc reorder_top_scan {listing} {
   set crossings_after 0
   set swept 0
   dict for {chain line} $summary {
-    lassign $line - - - share lockup_name
+    lassign $line - - inverted share lockup_name
     set lockup [$block findInst $lockup_name]
     if {$lockup eq "NULL"} {
       error "reorder_top_scan: no lockup latch $lockup_name"
     }
+    set start_net [[$lockup findITerm Q] getNet]
+    set slice_inverted [expr {($inverted + $share) % 2}]
 
-    # Walk back from the lockup latch to the scan_in port, through buffers
+    # Walk back from the scan_out port, through buffers, to the lockup latch behind the
+    # slice. The end is the port, or the input of the buffer nearest the last flop.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      error "reorder_top_scan: no scan_out\[$chain\] net"
+    }
+    set end $port
     set flops {}
-    set start_net ""
-    set net [[$lockup findITerm D] getNet]
-    while {$start_net eq ""} {
+    set net [$port getNet]
+    while {$net ne $start_net} {
       set driver [$net getFirstOutput]
-      if {[llength [$net getBTerms]] > 0} {
-        set start_net $net
-      } elseif {$driver eq "NULL"} {
+      if {$driver eq "NULL"} {
         error "reorder_top_scan: chain $chain stops at undriven net [$net getName]"
       } elseif {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-        set upper [[[$driver getInst] findITerm A] getNet]
-        if {[llength [$upper getBTerms]] > 0} {
-          set start_net $net
-        } else {
-          set net $upper
+        if {![llength $flops]} {
+          set end [[$driver getInst] findITerm A]
         }
+        set net [[[$driver getInst] findITerm A] getNet]
       } elseif {[$driver getMTerm] ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
         set flop [$driver getInst]
         set flops [linsert $flops 0 $flop]
         set net [[$flop findITerm SI] getNet]
       } else {
-        error "reorder_top_scan: chain $chain reaches [[$driver getInst] getName], neither a buffer nor a scan flop"
+        error "reorder_top_scan: chain $chain reaches [[$driver getInst] getName], neither a buffer, a scan flop nor $lockup_name"
       }
     }
-    if {[llength $flops] != $share} {
-      error "reorder_top_scan: chain $chain passes [llength $flops] top flops, the listing says $share"
+    if {[llength $flops] != $share - 1} {
+      error "reorder_top_scan: chain $chain passes [llength $flops] top flops behind its slice, the listing says [expr {$share - 1}] and a head flop"
     }
+
+    # The head flop, before the slice, keeps its place
+    set head NULL
+    set latch_in [$block findInst "scan_lockup_in_$chain"]
+    if {$latch_in eq "NULL"} {
+      error "reorder_top_scan: no lockup latch scan_lockup_in_$chain"
+    }
+    set net [[$latch_in findITerm D] getNet]
+    while {$head eq "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "reorder_top_scan: chain $chain's lockup latch into the slice is undriven"
+      } elseif {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+      } elseif {[$driver getMTerm] ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
+        set head [$driver getInst]
+      } else {
+        error "reorder_top_scan: chain $chain's lockup latch into the slice is driven by [[$driver getInst] getName]"
+      }
+    }
+    lappend positions [list $chain 1 [$head getName] 0]
 
     # Group by leaf, in the order of first arrival
     set order {}
@@ -87,19 +112,18 @@ proc reorder_top_scan {listing} {
     foreach flop $flops {
       lappend old_nets [[$flop findITerm SI] getNet]
     }
-    lappend old_nets [[$lockup findITerm D] getNet]
     set previous $start_net
-    set position 0
+    set position 1
     foreach flop $reordered {
       set scan_input [$flop findITerm SI]
       $scan_input disconnect
       $scan_input connect $previous
       set previous [[$flop findITerm QN] getNet]
       incr position
-      lappend positions [list $chain $position [$flop getName] [expr {($position - 1) % 2}]]
+      lappend positions [list $chain $position [$flop getName] [expr {($slice_inverted + $position - 1) % 2}]]
     }
-    [$lockup findITerm D] disconnect
-    [$lockup findITerm D] connect $previous
+    $end disconnect
+    $end connect $previous
     foreach net $old_nets {
       while {$net ne $start_net && [llength [$net getBTerms]] == 0} {
         set loads 0

@@ -68,7 +68,7 @@ reason = "bits 61:56 of the spill lane are 0 (dispur-sgm interface, Ingress and 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where each scan chain passes from the top into a slice"
+reason = "lockup latches where each scan chain passes into a slice and out of it"
 
 [[crossing]]
 scheme = "reset"

@@ -144,7 +144,8 @@ foreach tie [get_lib_pins -quiet {TIELOx1_ASAP7_75t_*/L TIEHIx1_ASAP7_75t_*/H}] 
 # The floorplan's soft blockages keep the logic out of the channels here.
 global_placement -timing_driven -routability_driven -density $place(density)
 
-# Scan chains by location, each through a lockup latch into one slice chain
+# Scan chains by location: each through one slice chain, then a share of the top's flops,
+# with a lockup latch at each crossing of the slice's edge
 source scripts/top_scan_stitch.tcl
 stitch_top_scan $build/scan_chains.txt $scan_chain(slice_listing) $scan_chain(column_width)
 

@@ -167,7 +167,7 @@ proc end_incremental_route {} {
 # two minutes; chosen on the placement's estimate, which puts the clock tree 190 ps
 # early, they found 7 of the pins that miss hold at FF.
 proc hold_cells_on_global_routes {rounds prefix} {
-  global cts dbu place build
+  global cts dbu place build route
   set delay_cell [lindex $cts(hold_cells) end]
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -175,7 +175,7 @@ proc hold_cells_on_global_routes {rounds prefix} {
     set endpoints {}
     foreach scene [sta::scenes] {
       foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
-        -endpoint_path_count 1 -slack_max 0] {
+        -endpoint_path_count 1 -slack_max $route(hold_margin)] {
         dict set endpoints [get_full_name [get_property $path endpoint]] 1
       }
     }
@@ -186,7 +186,7 @@ proc hold_cells_on_global_routes {rounds prefix} {
         lappend chosen $pin
       }
     }
-    puts "$prefix: round $round, [dict size $endpoints] pins miss hold, [llength $chosen] with the setup slack for a cell"
+    puts "$prefix: round $round, [dict size $endpoints] pins within $route(hold_margin) ps of a hold miss, [llength $chosen] with the setup slack for a cell"
     if {![llength $chosen]} break
     global_route -start_incremental
     estimate_parasitics -placement
@@ -216,11 +216,24 @@ set route(slew_margin) 20
 # fourth pass the fifth round's 5 pins ended in GRT-0116
 set route(hold_rounds) 4
 
+# Margins of the repair on the global routes
+#
+# Every routed pass so far met setup and hold, or nearly, on the global routes and missed
+# both after extraction: the third pass setup -1.5 against -60.9 ps at SS and hold -14.1
+# against -27.2 ps at FF, the fifth setup -4.4 against -49.2 ps and hold +2.9 against
+# -14.8 ps at SS. On the fifth pass's nets the global routes gave the data nets 5% less
+# wire capacitance than the extraction, with a quarter either way by net, and the clock
+# nets 9% more (runs, "Wire capacitance on the global routes against extraction"). So
+# setup is repaired here to a margin of 20 ps, and pin hold cells go wherever hold is
+# within 10 ps of a miss. (Set here and not in the settings, which every stage reads.)
+set route(setup_margin) 20
+set route(hold_margin) 10
+
 if {$route(repair)} {
 global_route -start_incremental
 repair_design -slew_margin $route(slew_margin)
 report_stage "global route, after slew repair"
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
 report_stage "global route, after setup repair"
 detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
@@ -257,7 +270,7 @@ for {set repair 0} {$repair <= $route(reroute_repairs)} {incr repair} {
   }
   global_route -start_incremental
   repair_design -slew_margin $route(slew_margin)
-  repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 -skip_buffer_removal
   detailed_placement -max_displacement $place(max_displacement)
   check_placement -verbose
   global_connect
