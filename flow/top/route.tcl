@@ -172,21 +172,64 @@ proc hold_cells_on_global_routes {rounds prefix} {
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -global_routing
+    # Each endpoint keeps the pins of its worst min path over the scenes, by name, since
+    # a path's objects last only until the next search
     set endpoints {}
     foreach scene [sta::scenes] {
       foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
         -endpoint_path_count 1 -slack_max $route(hold_margin)] {
-        dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {[dict exists $endpoints $name] && [lindex [dict get $endpoints $name] 0] <= $slack} {
+          continue
+        }
+        set names {}
+        foreach point [get_property $path points] {
+          lappend names [get_full_name [get_property $point pin]]
+        }
+        dict set endpoints $name [list $slack $names]
       }
     }
+    # Pin hold cells go on instance pins alone. With the hold margin an output port's
+    # path can come within it (the eighth pass stopped on egr_data[161], STA-2200); a
+    # port that misses hold is left to the stage reports, which name it.
+    #
+    # Where the endpoint pin has too little setup slack for a cell, the cell goes on the
+    # input pin nearest to it along the min path that has: on the eighth pass 37 of the
+    # last round's 38 pins lacked it and were left (hold -18.5 ps at FF, the spill
+    # arbiter's skid_lane_n into head_lane_n, whose D pins also end the grant paths). A
+    # probe on that pass's routed-stage database, on the placement's estimate, found such a
+    # pin on the path of each of the 103 endpoints then within the margin. A pin's setup
+    # slack is the worst over every path through it, so the cell costs no path more than
+    # the reserve.
     set chosen {}
+    set upstream 0
     foreach name [dict keys $endpoints] {
-      set pin [get_pins $name]
-      if {[get_property $pin slack_max] >= $cts(pin_hold_setup_reserve)} {
-        lappend chosen $pin
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $cts(pin_hold_setup_reserve)} {
+        set pin {}
+        set points [lindex [dict get $endpoints $name] 1]
+        for {set i [expr {[llength $points] - 2}]} {$i > 0} {incr i -1} {
+          set point [get_pins -quiet [lindex $points $i]]
+          if {![llength $point] || [get_property $point direction] ne "input"} {
+            continue
+          }
+          if {[get_property $point slack_max] >= $cts(pin_hold_setup_reserve)} {
+            set pin $point
+            incr upstream
+            break
+          }
+        }
+      }
+      if {[llength $pin]} {
+        dict set chosen [get_full_name $pin] $pin
       }
     }
-    puts "$prefix: round $round, [dict size $endpoints] pins within $route(hold_margin) ps of a hold miss, [llength $chosen] with the setup slack for a cell"
+    set chosen [dict values $chosen]
+    puts "$prefix: round $round, [dict size $endpoints] pins within $route(hold_margin) ps of a hold miss, [llength $chosen] cells, $upstream of them before the endpoint"
     if {![llength $chosen]} break
     global_route -start_incremental
     estimate_parasitics -placement
