@@ -33,8 +33,15 @@ without wires (runs/runs.rst "Slice views without wires"); the sign-off run of r
 corrected views, and the flat figures (both netlists and SPEFs) use no view. The sixth pass (commit
 4317e89: views from extracted parasitics, one clock tree for the clock gates and the free flops)
 reached its global route; the seventh (commit 831c180: the same, with a cut leaf's far runs fed
-through repeaters) passed its global route stage (setup 0.0 ps at SS, hold -14.1 ps at FF) and
-was in detailed routing when these figures were written (runs/runs.rst "Seventh top pass").
+through repeaters) passed its global route stage (setup 0.0 ps at SS, hold -14.1 ps at FF), and
+its detailed route was lost with its machine (runs/runs.rst "Seventh top pass"). On a new
+machine every stage ran again from the committed files: the slice came out with every recorded
+figure (commit d6d4c03) and its sign-off run on commit 75dcde2 gave SIGNOFF PASS again, 28 checks
+(runs/runs.rst "Rebuild from the repository on a new machine"). The eighth top pass (commit
+d6d4c03: each scan chain ends on a top flop in the strip; the routing stage repairs to setup
+and hold margins) is at its global route stage (runs/runs.rst "Eighth top pass") and has not been
+routed in detail: its global route stage on commit b1209a5 reads setup -24.0 ps at SS and hold
+-0.9 ps at FF.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -44,7 +51,7 @@ was in detailed routing when these figures were written (runs/runs.rst "Seventh 
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
 | Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
 | Slice placed setup slack at SS, ideal clock | trial target -56 ps | +98.8 ps | slice grid and clock tree | met |
-| Top placed setup slack at SS, ideal clock | trial target -56 ps | -43.3 ps with the slice views of commit 3bf16cd (at u_slice_0/scan_in[0], a lockup latch into a slice); -11.2 ps with the old views, functional paths +82.0 ps | top placement of the sixth pass; count-table stage | met |
+| Top placed setup slack at SS, ideal clock | trial target -56 ps | -43.3 ps with the slice views of commit 3bf16cd (at u_slice_0/scan_in[0], a lockup latch into a slice), the same on the eighth pass; -11.2 ps with the old views, functional paths +82.0 ps | top placement of the sixth and eighth passes; count-table stage | met |
 | Slice setup and hold, extracted, every corner and mode | no negative slack | +51.5 ps setup (SS), +8.8 ps hold (FF) | slice grid and clock tree | met |
 | Slice DRC and LVS with the kit's decks | clean | clean | slice grid and clock tree | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
@@ -80,8 +87,10 @@ stale pending row.)
 Open (each stands in signoff/pending with its figure, or below):
 - The top is not signed off. Timing on the fifth pass at sign-off: setup -49.2 ps at SS at 35
   endpoints, the spill arbiter's grant paths; output setup -146.8 ps at SS at 6 of the
-  `scan_out` ports, from the slices' scan outputs (the chains end in the slices, far from the
-  ports); hold -14.8 ps at SS (53 endpoints), -9.2 ps at TT (48) and -7.2 ps at
+  `scan_out` ports, from the slices' scan outputs (the chains ended in the slices, far from the
+  ports; since commit d6d4c03 each chain passes its slice and then the rest of its top share,
+  and no `scan_out` path is among the worst at the eighth pass's clock tree stage or global
+  route, which is not yet routed in detail); hold -14.8 ps at SS (53 endpoints), -9.2 ps at TT (48) and -7.2 ps at
   FF (89), all from the ingress unit's free capture flops into its payload rows behind clock
   gates, the same in shift mode, so shift mode is not closed either. Slew over the limit at 93
   pins at SS (worst 0.48 ns at repair wire buffers' inputs).
@@ -119,9 +128,19 @@ Open (each stands in signoff/pending with its figure, or below):
   284,089), so it was stopped (runs, "Hold ECO in a new session on the fifth pass (probe)"). The
   routing stage's in-session hold ECO (fifth pass) was stopped for time at its detailed router's
   start. The routing stage leaves the ECO out (`route(eco) 0`), and eco.tcl stays out of make.
-- The top's routing stage takes most of a session: on the fifth pass global route and repair
-  1 h 9 min and detailed routing 4 h 16 min on fourteen threads. A pass must start early in a
-  session and leaves no time in it for its sign-off run.
+- The eighth pass at its global route stage: setup -24.0 ps at SS at the region clock gates'
+  enables in `u_ahb_regs` (AHB write data with 610 ps of input delay, into gates whose clock
+  comes 243 ps before the launch reference), hold -18.5 ps at FF in the spill arbiter
+  (`skid_lane_n` into `head_lane_n`, whose D pins lack the setup slack for a pin cell), 10 pins
+  over the slew limit. The hold rounds now put such a cell on an earlier pin of the path
+  (commit b1209a5), and the stage run again on it gives hold +28.0 ps at SS and -0.9 ps at FF
+  (the worst the output port `egr_data[161]`, which the rounds leave alone), setup unchanged
+  (runs/runs.rst "Eighth top pass"). Its detailed route has not run.
+- The top's routing stage takes more than a session leaves: on the fifth pass global route and
+  repair 1 h 9 min and detailed routing 4 h 16 min on fourteen threads, and the machines since
+  are slower (the slice's detailed route 2 h 9 min against 100 minutes). A detailed route must
+  start at a session's beginning from a global route stage already in the build folder, and
+  its sign-off run falls to the session after.
 
 ## Using the repository
 
