@@ -69,7 +69,7 @@ top-timing: top-place
 # The slice layout that the top's GDS takes in
 TOP_SLICE_GDS ?= build/sgm_slice/6_final.gds
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 # Clock tree, with setup and hold repair against it. The scan chains are taken in the
 # order of the tree's leaves, and the chain list is written again.
@@ -91,9 +91,15 @@ top-route: top-grt
 	  -i $(TOP_BUILD)/5_1_grt.odb -o $(TOP_BUILD)/5_2_route.odb -- \
 	  env TOP_THREADS=14 $(TOP_RUN) $(TOP_BUILD)/logs/5_2_route.log flow/top/droute.tcl
 
+# ECO on the routed database: threshold-voltage swaps alone, on the routes' extraction
+top-eco: top-route
+	$(STAGE) $(TOP_BUILD)/.eco.stamp -i flow/top/eco.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
+	  -i $(TOP_BUILD)/5_2_route.odb -o $(TOP_BUILD)/5_3_eco.odb -- \
+	  env TOP_THREADS=8 $(TOP_RUN) $(TOP_BUILD)/logs/5_3_eco.log flow/top/eco.tcl
+
 # Fill, final database and GDS with the slices' layout
-top-final: top-route
+top-final: top-eco
 	$(STAGE) $(TOP_BUILD)/.final.stamp -i flow/top/finish.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
-	  -i $(TOP_BUILD)/5_2_route.odb -i $(TOP_SLICE_GDS) -o $(TOP_BUILD)/6_final.odb \
+	  -i $(TOP_BUILD)/5_3_eco.odb -i $(TOP_SLICE_GDS) -o $(TOP_BUILD)/6_final.odb \
 	  -o $(TOP_BUILD)/6_final.gds -o $(TOP_BUILD)/6_final.v -- \
 	  env TOP_SLICE_GDS=$(TOP_SLICE_GDS) $(TOP_RUN) $(TOP_BUILD)/logs/6_final.log flow/top/finish.tcl

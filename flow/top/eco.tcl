@@ -1,161 +1,338 @@
-# Top ECO on the routed database: delay cells at the register pins that still miss hold,
-# placed in free sites beside their pins, and only their nets routed again
+# Top ECO on the routed database: threshold-voltage swaps, with no cell moved and no wire cut
 #
-# The first form of this stage (runs, "Post-route ECO stage (probe)") repaired slew on the
-# placement's estimate and legalized the new and resized cells with the rest free to move:
-# legalization moved or changed 2,433 cells, 3,126 nets lost their wires, and the detailed
-# router read 270,543 violations at a tenth of its first iteration. Here every routed cell
-# is held in place while the new cells are legalized, nothing is resized, and only the
-# nets of the new cells lose their wires: the driver's net, which now ends at the cell,
-# and the cell's own net to the pin. An incremental global route gives those nets guides,
-# and the detailed router keeps the wires of every other net. Only the steps up to
-# legalization have been run so far.
+# Every cell of the kit has the same outline and the same pin shapes in its three flavours
+# (LVT, RVT and SLVT); their LEFs differ only in the implant layers. A cell swapped for its
+# own other flavour therefore keeps every routed wire and every placed neighbour, and the
+# extracted parasitics stay those of the routes. An ECO that inserts cells cannot do that
+# here: the detailed router takes every net of the top up again in a new session (runs,
+# "Hold ECO in a new session on the fifth pass (probe)"), which is a whole detailed route.
 #
-# With ECO_PLACE_ONLY set the stage stops after legalization, without routing or writing.
+# Three phases, each in rounds, on the routed wires' extraction read into every corner:
+#   setup: cells on the paths that miss setup go one flavour faster (RVT to LVT, LVT to
+#          SLVT) where every path through them keeps a hold reserve;
+#   slew:  the drivers of pins over the slew limit go one flavour faster, on the same terms;
+#   hold:  cells on the paths that miss hold go one flavour slower (SLVT to LVT, LVT to
+#          RVT) where every path through them keeps a setup reserve.
+# A swap that leaves its cell's pins short of the reserve after the round's timing is taken
+# back. Sequential cells, clock gates, the clock tree, tie cells and the slices are never
+# swapped, and the SLVT share of the top's cells stays under the specification's 35%.
+#
+# ECO_PARASITICS=placement times on the placement's estimate in place of extraction, for a
+# probe of the stage on a database without detailed routes; such a run writes nothing to
+# the build folder's stage outputs.
 set flow_corners {slow typical fast}
 source flow/top/load.tcl
 source flow/slice/stage_report.tcl
-read_db $build/5_2_route.odb
+set eco_source $build/5_2_route.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set eco_source $::env(ECO_INPUT)
+}
+read_db $eco_source
 set ::clock_tree_built 1
 read_sdc constraints/sgm_top.sdc
 set_flow_settings
 set_wire_rc -clock -layer $cts(wire_layer)
-set_routing_layers -signal $routing(signal) -clock $routing(clock)
-file mkdir $build/reports
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Extracted parasitics of the router's wires, read into each corner
-proc read_extracted {} {
-  global build flow_corners kit
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $build/reports/5_3_eco.spef
-  foreach corner $flow_corners {
-    read_spef -corner $corner $build/reports/5_3_eco.spef
-  }
+set eco_out $build
+if {[info exists ::env(ECO_OUT)]} {
+  set eco_out $::env(ECO_OUT)
 }
-read_extracted
+file mkdir $eco_out/reports
+set block [ord::get_db_block]
+
+# Targets (ps). Each phase works to its margin above zero; a swap must leave the other
+# check's reserve at every pin of its cell.
+set eco(setup_margin) 5
+set eco(hold_margin) 3
+set eco(slew_margin) 5
+set eco(setup_reserve) 15
+set eco(hold_reserve) 10
+set eco(rounds) 10
+set eco(slvt_limit_pct) 35.0
+
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $eco_out/reports/5_3_eco.spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $eco_out/reports/5_3_eco.spef
+  }
+  file delete $eco_out/reports/5_3_eco.spef
+}
 report_stage "routed, before ECO"
 
-# The pins: each register pin that misses hold at some corner and has the setup slack for
-# a cell, timed on the extracted parasitics in one pass (a new net has no wire to time)
-set delay_cell [lindex $cts(hold_cells) end]
-set endpoints {}
-foreach scene [sta::scenes] {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max 0] {
-    dict set endpoints [get_full_name [get_property $path endpoint]] 1
+# Flavours
+set eco(faster) {R L L SL SL SL}
+set eco(slower) {SL L L R R R}
+set eco(fixed) {DFF* SDF* DHL* DLL* ICG* TAPCELL* FILLER* DECAP* TIEHI* TIELO*}
+proc flavour_of {master_name} {
+  if {[regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master_name -> base vt]} {
+    return [list $base $vt]
   }
-}
-set chosen {}
-foreach name [dict keys $endpoints] {
-  set pin [get_pins $name]
-  if {[get_property $pin slack_max] >= $cts(pin_hold_setup_reserve)} {
-    lappend chosen $pin
-  }
-}
-puts "eco: [dict size $endpoints] pins miss hold, [llength $chosen] with the setup slack for a cell"
-
-# The global router follows the new cells' nets from here, and routes them when the
-# incremental route ends
-global_route -start_incremental
-
-# Every routed cell is held where it stands
-set held {}
-set places {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-    dict set places [$inst getName] [$inst getLocation]
-  }
+  return {}
 }
 
-unset_dont_use [get_lib_cells $cts(hold_cells)]
-set new_cells {}
-set count 0
-foreach pin $chosen {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_$count \
-    -net_name hold_eco_${count}_net -location [list $x $y]
-  incr count
-}
-foreach inst [$block getInsts] {
-  if {[string match hold_eco_* [$inst getName]]} {
-    lappend new_cells $inst
+# The outline and pin shapes of two masters, which must be equal for a swap
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set pin [list [$mterm getName]]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes $pin
   }
+  return $shapes
 }
-puts "eco: [llength $new_cells] cells inserted"
+proc same_footprint {a b} {
+  set db [ord::get_db]
+  set master_a [$db findMaster $a]
+  set master_b [$db findMaster $b]
+  if {$master_a eq "NULL" || $master_b eq "NULL"} {
+    error "eco: master $a or $b is not in the libraries"
+  }
+  return [expr {[master_shapes $master_a] eq [master_shapes $master_b]}]
+}
 
-# Free sites for the new cells; the held cells do not move
-detailed_placement -max_displacement $place(max_displacement)
-check_placement -verbose
-set far 0
-foreach inst $new_cells {
-  set out [[$inst findITerm Y] getNet]
-  foreach iterm [$out getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    set box [$iterm getBBox]
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
-    if {$distance > 20} {
-      incr far
+# The cell of another flavour for an instance, or "" where it has none or may not change
+proc swap_target {inst direction} {
+  global eco
+  if {$inst eq "NULL" || $inst eq ""} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  set parts [flavour_of $master]
+  if {![llength $parts]} {
+    return ""
+  }
+  lassign $parts base vt
+  foreach pattern $eco(fixed) {
+    if {[string match $pattern $base]} {
+      return ""
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set to [dict get $eco($direction) $vt]
+  if {$to eq $vt} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$to
+}
+
+# SLVT share of the top's own cells (the slices and macros are not cells here)
+proc slvt_count {} {
+  global block
+  set slvt 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set parts [flavour_of [[$inst getMaster] getName]]
+    if {![llength $parts]} continue
+    lassign $parts base vt
+    if {[string match TAPCELL* $base] || [string match FILLER* $base] || [string match DECAP* $base]} continue
+    incr cells
+    if {$vt eq "SL"} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
+lassign [slvt_count] eco(slvt) eco(cells)
+puts [format "eco: SLVT %d of %d top cells (%.1f%%)" $eco(slvt) $eco(cells) [expr {100.0 * $eco(slvt) / $eco(cells)}]]
+
+# Worst slack over every pin of an instance (an STA instance), late or early
+proc inst_slack {inst min_max} {
+  set worst 1e30
+  set property [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set eco(log) [open $eco_out/reports/5_3_eco_swaps.txt w]
+puts $eco(log) "# Threshold-voltage swaps of the top ECO stage (flow/top/eco.tcl), generated: phase round instance from to"
+set eco(count) 0
+
+# Swap instances (a dictionary of STA instance to cell); returns those swapped, each with
+# the cell it had
+proc swap_cells {targets} {
+  global eco
+  set done {}
+  dict for {inst to} $targets {
+    set from [[[sta::sta_to_db_inst $inst] getMaster] getName]
+    if {![same_footprint $from $to]} {
+      error "eco: $from and $to differ in outline or pins"
+    }
+    if {[lindex [flavour_of $to] 1] eq "SL"} {
+      if {100.0 * ($eco(slvt) + 1) / $eco(cells) >= $eco(slvt_limit_pct)} continue
+      incr eco(slvt)
+    }
+    if {[lindex [flavour_of $from] 1] eq "SL"} {
+      incr eco(slvt) -1
+    }
+    if {![replace_cell $inst $to]} {
+      error "eco: replace_cell [get_full_name $inst] $to refused"
+    }
+    dict set done $inst $from
+  }
+  return $done
+}
+proc unswap_cells {done} {
+  global eco
+  dict for {inst from} $done {
+    set to [[[sta::sta_to_db_inst $inst] getMaster] getName]
+    if {[lindex [flavour_of $to] 1] eq "SL"} {
+      incr eco(slvt) -1
+    }
+    if {[lindex [flavour_of $from] 1] eq "SL"} {
+      incr eco(slvt)
+    }
+    if {![replace_cell $inst $from]} {
+      error "eco: replace_cell [get_full_name $inst] $from refused"
     }
   }
 }
-set moved 0
-foreach inst $held {
-  if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
-    incr moved
+# Swaps that leave the other check short of its reserve at some pin of their cell go back;
+# returns those that stay
+proc keep_swaps {phase round done other reserve} {
+  global eco
+  set back {}
+  dict for {inst from} $done {
+    if {[inst_slack $inst $other] < $reserve} {
+      dict set back $inst $from
+    }
   }
-  $inst setPlacementStatus PLACED
-}
-if {$moved > 0} {
-  error "eco: legalization moved $moved routed cells"
-}
-global_connect
-puts "eco: $count hold cells, $far of them over 20 um from their pin"
-if {[info exists ::env(ECO_PLACE_ONLY)]} {
-  exit
+  unswap_cells $back
+  foreach inst [dict keys $back] {
+    dict unset done $inst
+  }
+  dict for {inst from} $done {
+    set to [[[sta::sta_to_db_inst $inst] getMaster] getName]
+    puts $eco(log) "$phase $round [get_full_name $inst] $from $to"
+    incr eco(count)
+  }
+  return [list $done $back]
 }
 
-# Only the new cells' nets lose their wires
-set dirty {}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set dirty [$net getName] $net
+# Paths that miss a check by the margin: for each endpoint its worst path over the scenes,
+# with the instances along it and each one's delay on the path. Instances are kept as
+# objects, which stay valid, while a path's own objects last only until the next search.
+proc missing_paths {min_max margin} {
+  set endpoints {}
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {[dict exists $endpoints $name] && [lindex [dict get $endpoints $name] 0] <= $slack} {
+        continue
+      }
+      set cells {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+          lappend cells [list [$pin instance] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+      }
+      dict set endpoints $name [list $slack $cells]
+    }
   }
+  return $endpoints
 }
-set cut 0
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cut
-  }
-}
-puts "eco: $cut of [dict size $dirty] nets lose their wires"
 
-global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 20 -verbose 1
-set violations 0
-set report [open $build/reports/5_3_eco_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
+# One phase: in each round every missing path gets up to per_path swaps of its cells with
+# the most delay on it, among those that keep the reserve on the other check
+proc eco_phase {phase min_max margin direction other reserve per_path} {
+  global eco
+  for {set round 0} {$round < $eco(rounds)} {incr round} {
+    set endpoints [missing_paths $min_max $margin]
+    set targets {}
+    dict for {name entry} $endpoints {
+      lassign $entry slack cells
+      set taken 0
+      foreach cell [lsort -real -decreasing -index 1 $cells] {
+        if {$taken >= $per_path} break
+        set inst [lindex $cell 0]
+        if {[dict exists $targets $inst]} {
+          incr taken
+          continue
+        }
+        set to [swap_target [sta::sta_to_db_inst $inst] $direction]
+        if {$to eq ""} continue
+        if {[inst_slack $inst $other] < $reserve} continue
+        dict set targets $inst $to
+        incr taken
+      }
+    }
+    lassign [keep_swaps $phase $round [swap_cells $targets] $other $reserve] done back
+    puts "eco: $phase round $round, [dict size $endpoints] endpoints within $margin ps, [dict size $targets] swaps tried, [dict size $back] taken back"
+    if {![dict size $done]} break
   }
 }
-close $report
-puts "eco: $violations violations after detailed routing"
-check_antennas -report_file $build/reports/5_3_antenna.rpt
-write_db $build/5_3_eco.odb
 
-# Timing on the new wires
-read_extracted
-file delete $build/reports/5_3_eco.spef
-report_stage "ECO, routed"
+# Pins over the slew limit, from the violators' report
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      dict set pins $pin $slack
+    }
+  }
+  return $pins
+}
+proc eco_slew {} {
+  global eco
+  for {set round 0} {$round < $eco(rounds)} {incr round} {
+    set pins [slew_pins]
+    set targets {}
+    dict for {name slack} $pins {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [$driver instance]
+        set to [swap_target [sta::sta_to_db_inst $inst] faster]
+        if {$to eq ""} continue
+        if {[inst_slack $inst min] < $eco(hold_reserve)} continue
+        dict set targets $inst $to
+      }
+    }
+    lassign [keep_swaps slew $round [swap_cells $targets] min $eco(hold_reserve)] done back
+    puts "eco: slew round $round, [dict size $pins] pins over the limit, [dict size $targets] swaps tried, [dict size $back] taken back"
+    if {![dict size $done]} break
+  }
+}
+
+eco_phase setup max $eco(setup_margin) faster min $eco(hold_reserve) 3
+report_stage "ECO, after setup swaps"
+eco_slew
+report_stage "ECO, after slew swaps"
+eco_phase hold min $eco(hold_margin) slower max $eco(setup_reserve) 1
+report_stage "ECO, after hold swaps"
+close $eco(log)
+puts [format "eco: %d swaps; SLVT %d of %d top cells (%.1f%%)" $eco(count) $eco(slvt) $eco(cells) \
+  [expr {100.0 * $eco(slvt) / $eco(cells)}]]
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {![info exists ::env(ECO_PARASITICS)]} {
+  write_db $eco_out/5_3_eco.odb
+}

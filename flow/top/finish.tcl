@@ -2,7 +2,7 @@
 set flow_corners {slow fast}
 source flow/top/load.tcl
 source flow/slice/stage_report.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # Fill every row gap
 #

@@ -121,13 +121,17 @@ Open (each stands in signoff/pending with its figure, or below):
   strip on most passes, which stops the router (GRT-0116); the design is then routed globally
   again from the start (about 8 minutes each), and pin hold cells and the last repair run again
   on those routes. On the fifth pass that happened three times.
-- No post-route ECO has run to its end. A routed database read in a new session is routed again
-  whole by the detailed router: flow/top/eco.tcl on the fifth pass's detailed route put in 99
-  delay cells, cut the wires of 33 nets, and its detailed router then assigned tracks to every
-  net and read 293,384 violations at a tenth of its first iteration (the third pass's probe:
-  284,089), so it was stopped (runs, "Hold ECO in a new session on the fifth pass (probe)"). The
-  routing stage's in-session hold ECO (fifth pass) was stopped for time at its detailed router's
-  start. The routing stage leaves the ECO out (`route(eco) 0`), and eco.tcl stays out of make.
+- No post-route ECO has run to its end on a routed top. A routed database read in a new
+  session is routed again whole by the detailed router: the earlier flow/top/eco.tcl put 99
+  delay cells into the fifth pass's detailed route, cut the wires of 33 nets, and its detailed
+  router then assigned tracks to every net and read 293,384 violations at a tenth of its first
+  iteration, so it was stopped (runs, "Hold ECO in a new session on the fifth pass (probe)").
+  The ECO stage is now `make top-eco` (flow/top/eco.tcl), between the detailed route and the
+  finishing stage: it swaps cells between their LVT, RVT and SLVT flavours alone, which share
+  outline and pins, so that no wire is cut and no cell moves. A probe of it on the eighth pass's
+  global route database, on the placement's estimate, took setup from -51.0 to 0.0 ps at SS and
+  hold at FF from -9.8 to -6.7 ps in 67 swaps (runs, "Threshold-voltage ECO stage (probe)"); it
+  has not yet run on a detailed route.
 - The eighth pass at its global route stage: setup -24.0 ps at SS at the region clock gates'
   enables in `u_ahb_regs` (AHB write data with 610 ps of input delay, into gates whose clock
   comes 243 ps before the launch reference), hold -18.5 ps at FF in the spill arbiter
@@ -154,7 +158,7 @@ the project's sign-off. `rumur` (Debian) is needed for `make model` alone.
 | `make kit` | the ASAP7 platform copy under build/kit without `fakeram_256x128` |
 | `make slice-place`, `make top-place` | each level through placement; every stage saves its database under build/ and is redone only when its inputs' content changes |
 | `make slice-views`, `make top-final` | each level to GDS; the slice's LEF and one Liberty view a corner |
-| `make top-grt`, `make top-route` | the top's global route with its repairs, then its detailed route from that database, each a stage of its own |
+| `make top-grt`, `make top-route`, `make top-eco` | the top's global route with its repairs, its detailed route from that database, and the threshold-voltage ECO on the detailed routes, each a stage of its own |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's checks and the scan shift simulation |
 | `make checks`, `make checks-negative` | the project's own checks beside sign-off, and a planted fault for each |
