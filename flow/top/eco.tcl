@@ -14,7 +14,7 @@
 #   hold:  cells on the paths that miss hold go one flavour slower (SLVT to LVT, LVT to
 #          RVT) where every path through them keeps a setup reserve.
 # A swap that leaves its cell's pins short of the reserve after the round's timing is taken
-# back. Sequential cells, clock gates, the clock tree, tie cells and the slices are never
+# back, and that cell is not tried again in the phase. Sequential cells, clock gates, the clock tree, tie cells and the slices are never
 # swapped, and the SLVT share of the top's cells stays under the specification's 35%.
 #
 # ECO_PARASITICS=placement times on the placement's estimate in place of extraction, for a
@@ -96,11 +96,20 @@ proc same_footprint {a b} {
   return [expr {[master_shapes $master_a] eq [master_shapes $master_b]}]
 }
 
-# The cell of another flavour for an instance, or "" where it has none or may not change
-proc swap_target {inst direction} {
+# The cell of another flavour for an instance (an STA instance), or "" where it has none or
+# may not change. The clock network is left alone, by the nets' signal type and by the
+# timer's clock network, since the trunk's own buffers are placed by the clock tree stage
+# and not by the builder.
+proc swap_target {sta_inst direction} {
   global eco
+  set inst [sta::sta_to_db_inst $sta_inst]
   if {$inst eq "NULL" || $inst eq ""} {
     return ""
+  }
+  foreach pin [get_pins -quiet -of_objects $sta_inst] {
+    if {[sta::is_clock $pin]} {
+      return ""
+    }
   }
   set master [[$inst getMaster] getName]
   set parts [flavour_of $master]
@@ -162,6 +171,8 @@ proc inst_slack {inst min_max} {
 set eco(log) [open $eco_out/reports/5_3_eco_swaps.txt w]
 puts $eco(log) "# Threshold-voltage swaps of the top ECO stage (flow/top/eco.tcl), generated: phase round instance from to"
 set eco(count) 0
+# Instances whose swap went back are not tried again in the phase
+set eco(refused) {}
 
 # Swap instances (a dictionary of STA instance to cell); returns those swapped, each with
 # the cell it had
@@ -215,6 +226,7 @@ proc keep_swaps {phase round done other reserve} {
   unswap_cells $back
   foreach inst [dict keys $back] {
     dict unset done $inst
+    dict set eco(refused) $inst 1
   }
   dict for {inst from} $done {
     set to [[[sta::sta_to_db_inst $inst] getMaster] getName]
@@ -257,6 +269,7 @@ proc missing_paths {min_max margin} {
 # the most delay on it, among those that keep the reserve on the other check
 proc eco_phase {phase min_max margin direction other reserve per_path} {
   global eco
+  set eco(refused) {}
   for {set round 0} {$round < $eco(rounds)} {incr round} {
     set endpoints [missing_paths $min_max $margin]
     set targets {}
@@ -270,7 +283,8 @@ proc eco_phase {phase min_max margin direction other reserve per_path} {
           incr taken
           continue
         }
-        set to [swap_target [sta::sta_to_db_inst $inst] $direction]
+        if {[dict exists $eco(refused) $inst]} continue
+        set to [swap_target $inst $direction]
         if {$to eq ""} continue
         if {[inst_slack $inst $other] < $reserve} continue
         dict set targets $inst $to
@@ -298,6 +312,7 @@ proc slew_pins {} {
 }
 proc eco_slew {} {
   global eco
+  set eco(refused) {}
   for {set round 0} {$round < $eco(rounds)} {incr round} {
     set pins [slew_pins]
     set targets {}
@@ -308,7 +323,8 @@ proc eco_slew {} {
       if {![llength $net]} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set inst [$driver instance]
-        set to [swap_target [sta::sta_to_db_inst $inst] faster]
+        if {[dict exists $eco(refused) $inst]} continue
+        set to [swap_target $inst faster]
         if {$to eq ""} continue
         if {[inst_slack $inst min] < $eco(hold_reserve)} continue
         dict set targets $inst $to

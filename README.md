@@ -130,7 +130,7 @@ Open (each stands in signoff/pending with its figure, or below):
   finishing stage: it swaps cells between their LVT, RVT and SLVT flavours alone, which share
   outline and pins, so that no wire is cut and no cell moves. A probe of it on the eighth pass's
   global route database, on the placement's estimate, took setup from -51.0 to 0.0 ps at SS and
-  hold at FF from -9.8 to -6.7 ps in 67 swaps (runs, "Threshold-voltage ECO stage (probe)"); it
+  hold at FF from -9.8 to -5.6 ps in 77 swaps (the misses left there have RVT cells alone) (runs, "Threshold-voltage ECO stage (probe)"); it
   has not yet run on a detailed route.
 - The eighth pass at its global route stage: setup -24.0 ps at SS at the region clock gates'
   enables in `u_ahb_regs` (AHB write data with 610 ps of input delay, into gates whose clock
