@@ -10,10 +10,10 @@ slab banks and two `fakeregfile_64x64` bitmaps (80 macros in the engine).
 
 ![sgm_top after detailed routing](runs/sgm_top_route.png)
 
-The top after detailed routing, before fill: the eight slices in a 2 x 4 array above the south
-strip, 54.8 um deep, that holds the top's own logic, with the slices' clock buffers below each
-slice (fifth top pass, runs/runs.rst "Fifth top pass: long leaves cut, the clock rule at the
-default width, the hold ECO"). The placer packed the top's logic into the middle of the strip.
+The top after detailed routing and the ECO, before fill: the eight slices in a 2 x 4 array
+above the south strip, 54.8 um deep, that holds the top's own logic, with the slices' clock
+buffers below each slice (eighth top pass, runs/runs.rst "Eighth top pass: detailed route,
+threshold-voltage ECO and finishing stage").
 
 ## Targets and results
 
@@ -39,9 +39,12 @@ machine every stage ran again from the committed files: the slice came out with 
 figure (commit d6d4c03) and its sign-off run on commit 75dcde2 gave SIGNOFF PASS again, 28 checks
 (runs/runs.rst "Rebuild from the repository on a new machine"). The eighth top pass (commit
 d6d4c03: each scan chain ends on a top flop in the strip; the routing stage repairs to setup
-and hold margins) is at its global route stage (runs/runs.rst "Eighth top pass") and has not been
-routed in detail: its global route stage on commit b1209a5 reads setup -24.0 ps at SS and hold
--0.9 ps at FF.
+and hold margins) is routed in detail with no router violation, and the threshold-voltage ECO
+stage and the finishing stage ran on it (commit 3c737a6): setup -14.8 ps at SS (-55.5 ps
+before the ECO), hold -0.9 ps at FF, 56 pins over the slew limit, by the flow's own reports
+(runs/runs.rst "Eighth top pass: detailed route, threshold-voltage ECO and finishing stage").
+No sign-off run has read that layout yet, so the top's figures of record below are still the
+fifth pass's.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -121,25 +124,17 @@ Open (each stands in signoff/pending with its figure, or below):
   strip on most passes, which stops the router (GRT-0116); the design is then routed globally
   again from the start (about 8 minutes each), and pin hold cells and the last repair run again
   on those routes. On the fifth pass that happened three times.
-- No post-route ECO has run to its end on a routed top. A routed database read in a new
-  session is routed again whole by the detailed router: the earlier flow/top/eco.tcl put 99
-  delay cells into the fifth pass's detailed route, cut the wires of 33 nets, and its detailed
-  router then assigned tracks to every net and read 293,384 violations at a tenth of its first
-  iteration, so it was stopped (runs, "Hold ECO in a new session on the fifth pass (probe)").
-  The ECO stage is now `make top-eco` (flow/top/eco.tcl), between the detailed route and the
-  finishing stage: it swaps cells between their LVT, RVT and SLVT flavours alone, which share
-  outline and pins, so that no wire is cut and no cell moves. A probe of it on the eighth pass's
-  global route database, on the placement's estimate, took setup from -51.0 to 0.0 ps at SS and
-  hold at FF from -9.8 to -5.6 ps in 77 swaps (the misses left there have RVT cells alone) (runs, "Threshold-voltage ECO stage (probe)"); it
-  has not yet run on a detailed route.
-- The eighth pass at its global route stage: setup -24.0 ps at SS at the region clock gates'
-  enables in `u_ahb_regs` (AHB write data with 610 ps of input delay, into gates whose clock
-  comes 243 ps before the launch reference), hold -18.5 ps at FF in the spill arbiter
-  (`skid_lane_n` into `head_lane_n`, whose D pins lack the setup slack for a pin cell), 10 pins
-  over the slew limit. The hold rounds now put such a cell on an earlier pin of the path
-  (commit b1209a5), and the stage run again on it gives hold +28.0 ps at SS and -0.9 ps at FF
-  (the worst the output port `egr_data[161]`, which the rounds leave alone), setup unchanged
-  (runs/runs.rst "Eighth top pass"). Its detailed route has not run.
+- The ECO stage (`make top-eco`, flow/top/eco.tcl) swaps cells between their LVT, RVT and
+  SLVT flavours alone, which share outline and pins, so that no wire is cut and no cell moves
+  (an ECO that inserts cells is routed again whole by the detailed router in a new session:
+  runs, "Hold ECO in a new session on the fifth pass (probe)"). On the eighth pass's detailed
+  route it took setup from -55.5 to -14.8 ps at SS and slew from 86 to 56 pins, in 221 swaps,
+  and found nothing to swap for the hold miss. What is left:
+  setup at the region clock gates' enables in `u_ahb_regs` from the AHB write data (610 ps of
+  input delay, into gates clocked about 240 ps before the launch reference), which wants a
+  register stage or a later gate clock; hold -0.9 ps at FF on an egress queue's row into
+  another's (a scan path); 56 repair wire buffers' inputs over the slew limit, the worst
+  503.9 ps. No sign-off run has read the eighth pass's layout.
 - The top's routing stage takes more than a session leaves: on the fifth pass global route and
   repair 1 h 9 min and detailed routing 4 h 16 min on fourteen threads, and the machines since
   are slower (the slice's detailed route 2 h 9 min against 100 minutes). A detailed route must
