@@ -94,9 +94,10 @@ runs are runs of the top-level testbench.
        clock mux, and 250 ps inside the slice leaves no margin to 595 ps. With the platform's
        clock wire RC it is about 500 ps to the pin.
      - serious
-     - At most 360 ps to a slice's clock pin and 220 ps inside, a BUFx12-class trunk on M6 and M7,
-       and the clock wire RC set for the trunk's layer.
-     - the flat insertion and skew check over the routed top and all slices at SS
+     - At most 360 ps to a slice's clock pin and 220 ps inside, a trunk of ``BUFx12f`` repeaters
+       routed on M4 to M7, and clock wires estimated with the RC of M5.
+     - the flat insertion and skew check over the routed top and all slices at SS, which the fifth
+       top pass misses (819.7 ps and 169.2 ps)
    * - R11
      - The estimates left out the hold buffers, about five on each of a slice's 876 macro inputs,
        and the boundary registers.
@@ -170,11 +171,13 @@ runs are runs of the top-level testbench.
      - throughput model, 7.166 entries a cycle on seed 1 and 7.155 to 7.199 over seeds 1 to 8,
        and bench run test=workload, 7,190 entries per 1,000 cycles
    * - R20
-     - The out-link receive buffers were built with six lanes, while the loop asks for four. The
-       extra 8 x 2 x 60 = 960 flops add to the top's size over the bar.
+     - The out-link receive buffers were built with six lanes. The extra 8 x 2 x 60 = 960 flops add
+       to the top's size over the bar.
      - minor
-     - Four lanes on each out link. They give a slice two thirds of a lane a cycle on the six-cycle
-       loop, and four fifths with the early credit, against 0.45 on the sustained workload.
+     - Four lanes on each out link, which give a slice two thirds of a lane a cycle on the six-cycle
+       loop and four fifths with the early credit, enough for the 0.45 of the sustained workload.
+       This is a miss against the statement of work's one entry a cycle, which the specification
+       (Credit loops and buffer depths) and the README's table of targets list with its figure.
      - throughput model (shortest slot reuse 1,398 cycles with four places, 441 with three), and
        bench run test=workload, which fails on any spill
    * - R21

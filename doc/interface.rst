@@ -205,8 +205,9 @@ their spill credits run out, and ingress credits stop, but nothing is lost. ``sp
 reset and ``spl_ready`` is ignored there.
 
 Within a slice, spilled messages leave in the order in which they reached the slot lookup, which is
-their ingress order. Across slices the spill unit serves the slices that have a message waiting in
-round-robin order, starting after the slice it served last, one word a cycle at most.
+their ingress order. Across slices the spill unit serves the slices that have a message in the
+spill unit's receive buffers in round-robin order, starting after the slice it served last, one
+word a cycle at most.
 
 AHB-Lite
 ========
@@ -218,7 +219,8 @@ The engine is an AHB-Lite slave with a 4 KB window. A transfer starts when ``ahb
 ``ahb_hready`` are high and ``ahb_htrans`` is NONSEQ or SEQ at a rising edge, the end of its
 address phase. IDLE and BUSY have no effect and get a zero-wait OKAY. ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, and a burst is served as a sequence of single
-transfers.
+transfers. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY in every cycle outside the wait state
+and ERROR response of the engine's own transfers.
 
 Every transfer has one wait state. If the address phase ends at edge *A*, the cycle after *A* has
 ``ahb_hreadyout`` low and ``ahb_hresp`` OKAY. An OKAY transfer then has ``ahb_hreadyout`` high in
@@ -267,15 +269,20 @@ Register map
    * - 0x0A0 + 4 *s*, *s* = 0 to 7
      - ``DISPATCH_STALL_s``
      - read, a write clears
-     - cycles in which slice *s*'s queue held a message and none was sent to the slice
+     - cycles in which slice *s*'s dispatcher held back its oldest message (bank or word rule, no
+       spill credit, or ``cmp_hold``)
    * - 0x0C0
      - ``INGRESS_STALL``
      - read, a write clears
-     - cycles in which a flit was at the head of the ingress buffer and did not move
+     - cycles in which the ingress buffer held a flit and its oldest flit did not move into the
+       slice queues. A flit of cycle *t* is in the buffer from cycle *t* + 2. Its credit comes in
+       the cycle after it moves, or later while earlier credits, the six initial ones included, are
+       still going out one a cycle
    * - 0x0C4
      - ``EGRESS_STALL``
      - read, a write clears
-     - cycles in which a lane was waiting for egress and the engine held no egress credit
+     - cycles *c* in which a lane was waiting for egress and every ``egr_credit`` pulse up to cycle
+       *c* - 2 had been used by a flit up to cycle *c*
    * - 0x0C8
      - ``RESERVED_KIND``
      - read, a write clears
@@ -298,7 +305,8 @@ Any other address in the window gives ERROR.
    * - 15:8
      - idle
      - bit 8 + *s* is 1 when slice *s* has no live or complete slot and its pipeline, spill FIFO
-       and compactor are empty. The top's queues and receive buffers are not included
+       and compactor are empty, and 0 until init done. The top's queues and receive buffers are not
+       included
    * - 16
      - ingress empty
      - the ingress buffer holds no flit
@@ -306,7 +314,8 @@ Any other address in the window gives ERROR.
      -
      - 0
 
-The status bits are captured from the slices and lag them by up to three cycles.
+The status bits are captured from the slices and lag them by up to three cycles. Bits 1 and 16
+are the top's own and do not lag.
 
 Counters
 --------
@@ -314,9 +323,9 @@ Counters
 The counters are 32 bits wide, count up from 0 after reset and stay at 0xFFFFFFFF once there. A
 write of any value clears a counter at the end of its wait state, edge *A* + 1. Events of the cycle
 in which the clear takes effect count in the new value, and no event is lost. An event reaches its
-counter within four cycles of happening. An event less than four cycles before or after a clear
-may be counted on either side of it. ``SPILL_COUNT_s`` can grow by two a cycle and
-``RESERVED_KIND`` by eight.
+counter within four cycles of happening. A reserved-kind lane happens in the cycle of its
+``ing_valid``. An event less than four cycles before or after a clear may be counted on either side
+of it. ``SPILL_COUNT_s`` can grow by two a cycle and ``RESERVED_KIND`` by eight.
 
 Reset
 =====
@@ -420,8 +429,8 @@ A close for a free or held slot
 A write to the count table while blocks are live
     Completion is checked only at a close, where the block completes once its closes reach the
     count. A lowered count completes a live block at its next close, and a raised count makes it
-    wait for more. A close that enters on ingress after the write's data phase has ended uses the
-    new count. A close that entered earlier may use either.
+    wait for more. A close whose ``ing_valid`` comes in cycle *A* + 2 or later, where the write's
+    address phase ends at edge *A*, uses the new count. An earlier close may use either.
 
 A flush during traffic
     The marker enters the slice queues as soon as the lane 0 FIFOs of all slices have room, ahead of

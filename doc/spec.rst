@@ -119,6 +119,8 @@ The statement of work sets these targets. The port budgets are listed in the int
      - at most 9 cycles
    * - compactor find-first-and-clear on 64 bits
      - one cycle
+   * - compactor emission onto egress, touched entries in index order
+     - one a cycle, missed (see `Credit loops and buffer depths`_)
    * - fabric clock ``clk``, mode ``func``
      - 1.111 ns
    * - scan shift clock ``scan_clk``, mode ``shift``
@@ -219,9 +221,10 @@ AHB unit and counters
 
 The AHB unit serves word transfers with one wait state. It keeps a copy of the count table for
 reads and sends each count write to all slices over ``cfg_valid``, ``cfg_addr`` and ``cfg_data``,
-through a register stage beside each slice. The stage costs a count write one cycle. A close that
-enters on ingress after the write's data phase still reaches its slot lookup two or more cycles
-after the new count, so the interface's rule for writes while blocks are live holds.
+through a register stage beside each slice. The stage costs a count write one cycle. If the
+write's address phase ends at edge *A*, the slot lookups use the new count from cycle *A* + 4, and
+a close whose ``ing_valid`` comes in cycle *A* + 2 reaches its slot lookup in cycle *A* + 9 at the
+earliest, so the interface's rule for writes while blocks are live holds.
 A write to ``FLUSH`` sets a pending marker for the distributor. The counters are 32 bits wide
 and saturate. The register map is in the interface specification.
 
@@ -470,18 +473,19 @@ cycle. A loop of *n* cycles at a rate of *r* transfers a cycle needs *n* times *
        leaves), ``out_credit`` register, slice's capture register
      - 6
      - 1 lane
-     - 4 lanes (two thirds of the rate)
+     - 4 lanes (two thirds of the rate), a miss against the statement of work
    * - out link, early credit
      - as the out link, with the ``out_credit`` register loaded as the lane enters the empty
        receive buffer
      - 5
      - 1 lane
-     - 4 lanes (four fifths of the rate)
+     - 4 lanes (four fifths of the rate), a miss against the statement of work
    * - spill link
-     - as the out link, with ``spill_valid`` and ``spill_credit``, the credit loaded at the grant
-     - 6
+     - slice's counter, ``spill_valid`` register, receive buffer (the grant), ``spill_credit``
+       register, slice's capture register
+     - 5
      - 1 message
-     - 4 messages (two thirds of the rate)
+     - 4 messages (four fifths of the rate)
    * - egress
      - engine's capture register, counter and flit register, then the receiver's turn
      - 3 plus the receiver's
@@ -500,16 +504,25 @@ spill FIFO. The dispatcher sends up to two messages a cycle and the loop is six 
 credits keep a slice at full rate when nothing spills. The spill FIFO has the same 12 places, so
 it never overflows. Eight places would cap a slice at 1.33 messages a cycle.
 
-The out link carries at most one lane a cycle and the spill link one message a cycle, but neither
-needs its full rate. Four places on a six-cycle loop give a slice two thirds of a lane a cycle. On
-the out link the early credit, which shortens the loop to five cycles for a lane that finds its
-buffer empty, gives up to four fifths. On the sustained workload a window takes 32,009 / 7 = 4,573 cycles in the
-model, and a slice emits 2,048 lanes for each window, 2,048 / 4,573 = 0.45 lanes a cycle on
-average. At two thirds of a lane a cycle the link lets them out in 3,072 cycles at most, within
-the 4,573 cycles of the next window. The model's shortest reuse of a freed slot is 1,398 cycles with
-four places and 441 with three (``python3 model/throughput.py --link-depth 3``). A slice that
-spills alone gets at least two thirds of the spill port, and two slices spilling fill it. Markers
-take no spill credit and return none.
+The out link carries at most one lane a cycle. Four places on its six-cycle loop give a slice two
+thirds of a lane a cycle, and the early credit, which shortens the loop to five cycles for a lane
+that finds its buffer empty, gives up to four fifths. This is a miss against the statement of work,
+Function, in which the compactor emits one touched entry a cycle. In the testbench (bench run
+``test=credits``) a fully touched block's 64 lanes leave in 79 cycles, 0.81 lanes a cycle. The
+README's table of targets lists the miss. With five or six places the compactor alone would still
+take 67 cycles for those 64 lanes. It makes one slab access a cycle and grants a zero write only in
+a cycle without a read request, so at each of the three row changes the read of bank 7 (index 23,
+39 or 55) waits a cycle for the zero write of that bank's previous word.
+
+On the sustained workload the out link is not the limit. A window takes 32,009 / 7 = 4,573 cycles
+in the model, and a slice emits 2,048 lanes for each window, 2,048 / 4,573 = 0.45 lanes a cycle on
+average. At two thirds of a lane a cycle the link lets them out in 3,072 cycles at most, within the
+4,573 cycles of the next window. The model's shortest reuse of a freed slot is 1,398 cycles with
+four places and 441 with three (``python3 model/throughput.py --link-depth 3``).
+
+The spill link carries at most one message a cycle, and four places on its five-cycle loop give a
+slice four fifths of it. A slice that spills alone therefore gets four fifths of the spill port, and
+two slices spilling fill it. Markers take no spill credit and return none.
 
 Memories
 ========
@@ -589,9 +602,9 @@ six masks with room taken from the counts at the start of the cycle, in-order di
 messages with the bank and word rules from the two-entry window of copies, spill credits with
 their six-cycle loop, the slot table with closes and completion, the compactor's bank and bitmap
 use with its wait count and ``cmp_hold``, the out links, the egress flit rate and credits with the
-receiver above, and the spill links and port. It keeps the out and spill links at their six-cycle
-loops and leaves out the early credits, which can only shorten them. It is seeded and repeatable
-and runs in a few seconds.
+receiver above, and the spill links and port. It gives both links a six-cycle loop, a cycle
+longer than the spill link's and than the out link's with its early credit, so its links are no
+faster than the engine's. It is seeded and repeatable and runs in a few seconds.
 
 .. code-block:: console
 
@@ -911,9 +924,10 @@ plain and 12 um wide. They hold only repeaters and clock tree cells.
 
 Under each slice column the strip holds the queues, dispatchers, port registers and receive
 buffers of the two slices of that column. The ingress buffer and the egress output register are
-spread along the strip by lane, the spill unit sits at its centre, and the AHB unit, counters,
-reset synchronizer and clock mux sit at its west end. Signals to the north row cross the south row
-on M7. The top routes signals on M1 to M7 and uses M8 and M9 for power only.
+spread along the strip by lane, the spill unit sits at its centre, and the AHB unit, counters and
+reset synchronizer sit at its west end. The clock mux stands in the middle of the strip (see
+`Insertion delay`_). Signals to the north row cross the south row on M7. The top routes signals on
+M1 to M7 and uses M8 and M9 for power only.
 
 The ingress, egress and spill pins are on the south edge, on vertical layers. Ingress enters the
 middle of the edge on M5, from under column 0 to under column 3, since every lane can go to every
@@ -993,12 +1007,9 @@ Insertion delay
 ---------------
 
 Insertion delay is at most 595 ps and skew at most 100 ps, flat over the top and all slices at
-SS. ``clk`` enters at the southwest corner. The trunk runs east along the strip on M6 and north up
-the channels on M7, with BUFx12-class repeaters, and the clock pin of each slice is at the centre
-of its south edge. The farthest pin, that of ``u_slice_7``, is 517 um east and 183 um north of the
-corner, 700 um of route (673 um for a slice of 130 um). A repeated M6 or M7 wire costs about
-0.45 ps/um at SS. The wire takes about 315 ps, and the clock mux and root buffer about 30 ps
-more.
+SS. ``clk`` enters at the southwest corner, and the clock pin of each slice is at the centre of its
+south edge. The plan splits the 595 ps as below. Inside the slice the farthest sink is about 200 um
+from the clock pin, and 220 ps allows four buffer levels and a clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -1012,16 +1023,71 @@ more.
    * - margin to 595 ps
      - 15 ps
 
-Inside the slice the farthest sink is about 200 um from the clock pin, and 220 ps allows four
-buffer levels and a clock gate. The nearer slices get the same 360 ps through longer routes or
-delay cells. The top's registers are balanced to within 100 ps of the slices' registers, and
-the port registers of each interface to within 30 ps of their mean arrival.
+The top's clock tree stage (``flow/top/cts.tcl``) builds the tree from ``BUFx12f`` buffers in
+three parts:
 
-The flow sets the clock wire RC to that of the trunk's layer (``set_wire_rc -clock -layer M7`` at
-the top), and routes the trunk on those layers. The platform's default clock RC of 51 ohm/um, four
-times that of M7, would make clock tree synthesis plan for about 500 ps to the far slice's pin,
-well over its 360 ps. In the slice the routed clock nets lie mostly on M3 and M4, so the slice
-estimates them with the RC of M5 (19 ohm/um), which is still a little optimistic.
+* Repeaters at most 80 um apart run from the ``clk`` pin to the clock mux, which the tree builder
+  moves to the middle of the strip, about 300 um from the corner.
+* Behind the mux the builder makes one tree over the top's clock gates and registers, with a
+  buffer at most every 80 um.
+* The slices' clock pins are kept off that tree. They get a trunk of their own from a root buffer
+  in the strip below the middle channel, fed by the mux. One branch runs along the strip under the
+  south row's pins, and one up the middle channel and along the channel between the rows under the
+  north row's. Each branch ends in a buffer between two columns, and each slice's pin has a buffer
+  of its own beside it. The trunk's repeaters stand at most 80 um apart.
+
+Delay buffers (``BUFx4``) then balance the trunk's leaves against each other, the top's register
+leaves against the 95th percentile of their mean arrivals, and, at the root, the slices' registers
+against the top's. A slice's registers are taken to be clocked the ``max_clock_tree_path`` of its
+SS view after its pin. The stage estimates clock wires with the RC of M5 (``set_wire_rc -clock
+-layer M5``, 19.3 ohm/um) instead of the platform's 51 ohm/um, because the global router lays the
+trunk's nets on M4 and M5. Clock nets are routed on M4 to M7.
+
+The 360 ps to the slices' pins is missed. The budget rests on about 315 ps of repeated wire over
+700 um and about 30 ps for the clock mux and a root buffer. As built, the clock runs 312 um east to
+the mux before the trunk starts, and the mux alone takes about 100 ps, so the clock leaves the mux
+only 272 ps after ``clk``. The table gives the figures at SS, each with the section of the run
+records that it comes from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point or part
+     - Budget
+     - Measured at SS
+     - Run
+   * - ``clk`` to the mux's input, four repeaters over 312 um
+     -
+     - 171.1 ps
+     - Clock arrivals along the trunk (probe), second top pass, clock tree stage's estimate
+   * - ``clk`` to the mux's output
+     -
+     - 272.4 ps
+     - the same
+   * - ``clk`` to the slices' clock pins
+     - at most 360 ps
+     - 546.6 to 566.7 ps, and 634.2 to 764.8 ps on the global routes
+     - the same
+   * - a slice's clock pin to its registers and macros
+     - at most 220 ps
+     - 276.3 ps with 56.5 ps of skew
+     - Slice grid and clock tree
+   * - the same, ``max_clock_tree_path`` of the slice's SS view
+     - at most 220 ps
+     - 255.1 ps
+     - Slice views without wires
+   * - flat over the top and all slices
+     - 595 ps, skew 100 ps
+     - 819.7 ps, skew 169.2 ps
+     - Fifth top pass: sign-off and the project's checks
+   * - the top's own sinks, finishing stage
+     - 595 ps, skew 100 ps
+     - 866.3 ps, skew 372.2 ps
+     - Eighth top pass: detailed route, threshold-voltage ECO and finishing stage
+
+The fifth top pass, the top of record, has separate builder trees for the clock gates and the free
+registers. Its flat 819.7 ps less the slice's 276 ps puts the slices' pins about 545 ps after
+``clk``, 185 ps over the budget. No flat check has read the eighth pass yet.
 
 Inside the slice the tree builder makes a tree for the free-running registers, a tree of clock-gate
 clusters (up to 20 gates within 60 um), and a small tree behind each gate, with a buffer at most
@@ -1032,8 +1098,8 @@ tree, which would clock them with the gates, well ahead of the registers. They g
 their own from the clock pin: a buffer beside each macro, one for each column and one between the
 columns, behind delay buffers at the pin until the macros meet the registers' middle. The gated
 branches set the insertion delay: four buffers to the gate, the gate itself and two buffers
-behind it. The slice's run on extracted parasitics gave 276 ps at SS with 56 ps of skew (Runs,
-Slice grid and clock tree), over the 220 ps of the budget.
+behind it. The routed clock nets lie mostly on M3 and M4, so the slice estimates them with the RC
+of M5 (19 ohm/um), which is still a little optimistic.
 
 Reset
 -----
