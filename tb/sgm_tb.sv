@@ -17,6 +17,11 @@ module sgm_tb;
   localparam int EGRESS_CREDIT_MAX = 15;
   localparam int STRIDE8_BOUND_CYCLES = 300;
 
+  // block drain, first lane to last: one lane a cycle as asked, and the
+  // engine's figure, which is listed as a miss
+  localparam int BLOCK_DRAIN_ASKED_CYCLES = 64;
+  localparam int BLOCK_DRAIN_LISTED_CYCLES = 79;
+
   // Edges from the ingress input register to the slice port register in an
   // idle engine: buffer, lane FIFO, dispatch window, top port register and
   // slice port register. The specification gives only the slice's part of the
@@ -226,6 +231,7 @@ module sgm_tb;
   int spills_seen[SLICES];
   int spills_at_clear[SLICES];
   int reserved_at_clear = 0;
+  longint block_first_cycle[int unsigned];
   longint block_last_cycle[int unsigned];
   int forced_blocks_seen = 0;
   int blocks_seen = 0;
@@ -238,6 +244,7 @@ module sgm_tb;
     epoch = new($sformatf("epoch %0d", epoch_number));
     epoch_number++;
     epoch_flit_cycle.delete();
+    block_first_cycle.delete();
     block_last_cycle.delete();
     for (int s = 0; s < SLICES; s++) begin
       spills_seen[s] = 0;
@@ -444,6 +451,9 @@ module sgm_tb;
       if (lane[60] != egress_forced[s]) begin
         fail($sformatf("egress lane %0d: forced flag changes inside block %05h", s, block_of(index)));
       end
+    end
+    if (!egress_open[s]) begin
+      block_first_cycle[block_of(index)] = cycle;
     end
     egress_previous[s] = index;
     egress_forced[s] = lane[60];
@@ -2542,12 +2552,123 @@ module sgm_tb;
     drain();
   endtask
 
-  // Credits on every link: slow sender, one egress place with long returns,
-  // fifteen places, random holds, and a random spill port
+  // Fully touched blocks, at most one a slice, with all their entries in
+  // random order and then one close each. The lanes that each slice lets
+  // out must be exactly its block, index by index, and the time from the
+  // block's first lane to its last is bounded by the listed figure.
+  task automatic drain_blocks(int unsigned blocks[$], output longint longest);
+    logic [63:0] entries[$];
+    logic [63:0] closes[$];
+    logic [31:0] sent[logic [23:0]];
+    int lanes_before[SLICES];
+    int s;
+    int lanes_new;
+    logic [63:0] lane;
+    logic [23:0] index;
+    longint cycles;
+    longest = 0;
+
+    // stimulus
+    for (int k = 0; k < SLICES; k++) begin
+      lanes_before[k] = epoch.egress_lanes[k].size();
+    end
+    foreach (blocks[b]) begin
+      for (int i = 0; i < BLOCK_INDICES; i++) begin
+        entries.push_back(entry({blocks[b][17:0], 6'(i)}, normal_value()));
+        sent[lane_index(entries[entries.size() - 1])] = lane_value(entries[entries.size() - 1]);
+      end
+      closes.push_back(close(blocks[b], 0));
+    end
+    entries.shuffle();
+    send_lanes(entries);
+    send_lanes(closes);
+    drain();
+    if (spilled(entries) != 0 || spilled(closes) != 0) begin
+      fail($sformatf("%0d messages of fully touched blocks spilled", spilled(entries) + spilled(closes)));
+    end
+
+    // lanes of each block
+    foreach (blocks[b]) begin
+      s = int'(slice_of(block_base(blocks[b])));
+      lanes_new = epoch.egress_lanes[s].size() - lanes_before[s];
+      if (lanes_new != BLOCK_INDICES) begin
+        fail($sformatf("block %05h: slice %0d let out %0d lanes, expected %0d", blocks[b], s, lanes_new, BLOCK_INDICES));
+      end
+      for (int k = 0; k < lanes_new && k < BLOCK_INDICES; k++) begin
+        lane = epoch.egress_lanes[s][lanes_before[s] + k];
+        index = block_base(blocks[b]) | 24'(k);
+        if (lane[63:62] != OUT_ENTRY || lane[55:32] != index) begin
+          fail($sformatf("block %05h: lane %0d is %016h, expected an entry of index %06h", blocks[b], k, lane, index));
+          break;
+        end
+        if (lane[61] != (k == BLOCK_INDICES - 1) || lane[60]) begin
+          fail($sformatf("block %05h: lane %0d has last %b and forced %b", blocks[b], k, lane[61], lane[60]));
+        end
+        if (lane[31:0] != fp32_add(32'b0, sent[index])) begin
+          fail($sformatf("block %05h: index %06h sum %08h, expected %08h", blocks[b], index, lane[31:0],
+                         fp32_add(32'b0, sent[index])));
+        end
+      end
+
+      // first lane to last
+      if (!block_first_cycle.exists(blocks[b]) || !block_last_cycle.exists(blocks[b])) begin
+        fail($sformatf("block %05h: no first or last lane on egress, drain not measured", blocks[b]));
+        continue;
+      end
+      cycles = block_last_cycle[blocks[b]] - block_first_cycle[blocks[b]] + 1;
+      note($sformatf("block %05h: %0d lanes in egress lane %0d from cycle %0d to cycle %0d, %0d cycles", blocks[b],
+                     lanes_new, s, block_first_cycle[blocks[b]], block_last_cycle[blocks[b]], cycles));
+      if (cycles > BLOCK_DRAIN_LISTED_CYCLES) begin
+        fail($sformatf("block %05h took %0d cycles from its first lane to its last, bound %0d", blocks[b], cycles,
+                       BLOCK_DRAIN_LISTED_CYCLES));
+      end
+      if (cycles > longest) begin
+        longest = cycles;
+      end
+    end
+  endtask
+
+  // Block drain with egress credit that never runs short: fifteen places,
+  // each returned one cycle after its flit. The counts are still 1 from reset.
+  task automatic measure_block_drain();
+    int unsigned blocks[$];
+    longint alone;
+    longint together;
+    for (int r = 0; r < REGIONS; r++) begin
+      ahb_expect(ADDR_COUNT + 12'(4 * r), 32'd1, "COUNT before the block drain");
+    end
+    set_egress_credits(EGRESS_CREDIT_MAX);
+    egress_delay_min = 1;
+    egress_delay_max = 1;
+    drain(20);
+    ahb_write(ADDR_EGRESS_STALL, 32'b0);
+
+    // one slice alone
+    blocks.push_back(make_block(3, 2, 0));
+    drain_blocks(blocks, alone);
+
+    // every slice at once
+    blocks.delete();
+    for (int k = 0; k < SLICES; k++) begin
+      blocks.push_back(make_block(k, 3, 0));
+    end
+    drain_blocks(blocks, together);
+
+    ahb_expect(ADDR_EGRESS_STALL, 32'b0, "EGRESS_STALL with fifteen egress credits");
+    $display("FIGURE block_drain_cycles %0d", alone);
+    $display("FIGURE block_drain_cycles_all_slices %0d", together);
+    $display("block drain: the statement of work (Function) asks for %0d cycles, one lane a cycle; the engine takes %0d alone and %0d in every slice at once, a listed miss",
+             BLOCK_DRAIN_ASKED_CYCLES, alone, together);
+  endtask
+
+  // Credits on every link: full blocks drained with egress credit to spare,
+  // slow sender, one egress place with long returns, fifteen places, random
+  // holds, and a random spill port
   task automatic test_credits();
     int tags[$];
     logic [31:0] data;
     tags = '{0, 1, 2};
+    measure_block_drain();
     set_all_counts(2);
 
     sender_extra_max = 4;

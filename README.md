@@ -50,6 +50,7 @@ fifth pass's.
 |---|---|---|---|---|
 | Sustained throughput (bench workload) | at least 7,000 entries per 1,000 cycles | 7,190 (model: 7.17 entries a cycle) | slice sign-off run, bench test=workload | met |
 | Update latency, slice port to slab write | at most 9 cycles | 6 | slice sign-off run, bench test=workload | met |
+| Compactor emission onto egress (statement of work, Function) | one touched entry a cycle, 64 cycles for a fully touched block | 79 cycles (0.81 lanes a cycle), one slice alone and all eight at once: the out link's four credits on its five-cycle loop; with more places the compactor's zero writes would still leave 67 | bench test=credits (figures block_drain_cycles, block_drain_cycles_all_slices) | open, a listed miss |
 | Withdrawn `fakeram_256x128` in a netlist | none | none in the synthesized and final netlists of both levels | make check-withdrawn | met |
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
 | Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
