@@ -130,9 +130,14 @@ if {$mode eq "flow"} {
 
 # Slices' clock before the tree is built
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  # A slice's Liberty view holds its own clock tree, about 350 ps at SS, in every arc,
-  # and the top's tree delivers each slice's clock pin that much before the top's
-  # registers. With an ideal clock the pins get that lead as a latency, so that
-  # placement sees the slice's paths as the built tree will time them.
-  set_clock_latency -350 [get_pins u_slice_*/clk]
+  # A slice's flops are clocked its own clock tree's delay after its clock pin, and the
+  # top's tree delivers each slice's clock pin that much before the top's registers. The
+  # clock tree stage balances the slice trunk with the max_clock_tree_path of the slice's
+  # SS view, which the flow reads into ::slice_clock_tree_path. With an ideal clock the
+  # pins get that lead as a latency, so that placement sees the slice's paths as the
+  # built tree will time them.
+  if {![info exists ::slice_clock_tree_path]} {
+    error "sgm_top.sdc: ::slice_clock_tree_path (the slice view's max_clock_tree_path) is not set"
+  }
+  set_clock_latency -$::slice_clock_tree_path [get_pins u_slice_*/clk]
 }

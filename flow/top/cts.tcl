@@ -388,16 +388,6 @@ unset_clock_latency [get_pins u_slice_*/$pins(clock_port)]
 # would stand in for the clock's at every register, so it is held at 0 meanwhile
 set_case_analysis 0 [get_ports test_mode]
 
-proc slice_insertion {} {
-  set file [open $::build/slice/$::floorplan(slice_master)_SS.lib]
-  set text [read $file]
-  close $file
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "cts: no max_clock_tree_path in the slice's SS view"
-  }
-  return $value
-}
-
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -543,7 +533,7 @@ for {set round 0} {$round < $cts(leaf_rounds)} {incr round} {
   if {$changed == 0} break
 }
 
-set internal [slice_insertion]
+set internal $::slice_clock_tree_path
 set register_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 set slice_pins [get_pins -hierarchical u_slice_*/$pins(clock_port)]
 set trunk_head [[$block findInst clkbuf_trunk_root] findITerm A]

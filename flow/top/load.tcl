@@ -34,6 +34,21 @@ foreach corner $flow_corners {
   read_liberty {*}$scope $build/slice/$floorplan(slice_master)_$process.lib
 }
 
+# The slice's own clock tree delay, the max_clock_tree_path of its SS view: the clock
+# tree stage balances the slice trunk with it, and the SDC gives the slices' clock pins
+# its lead before the tree is built
+proc slice_clock_tree_path {} {
+  global build floorplan
+  set file [open $build/slice/$floorplan(slice_master)_SS.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "load: no max_clock_tree_path in the slice's SS view"
+  }
+  return $value
+}
+set ::slice_clock_tree_path [slice_clock_tree_path]
+
 # Physical views, for a stage that starts from the netlist
 proc read_physical_views {} {
   global kit build floorplan
