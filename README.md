@@ -18,33 +18,18 @@ threshold-voltage ECO and finishing stage").
 ## Targets and results
 
 The figures come from the runs named in runs/runs.rst, which says which commit and netlist each
-used. The RTL figures hold for main at commit 77b201b, whose bench, coverage and mutant runs gave
-them again, and the top's sign-off run below passed its bench, coverage and mutant checks again
-on the same RTL. The slice's sign-off figures are those recorded in runs/signoff.csv by `signoff
-run signoff/sgm_slice.toml --record` on main at commit 793eb18, and given again (SIGNOFF PASS, 28
-checks, the same figures) by the same run on commit 8dbf6f6. The top's come from its fifth
-routed layout (floorplan and placement as the third pass's, by the flow of commit 3d0bba0;
-clock tree and routing by the flow of commit bdf0d79, `make top-final` with the finishing stage
-on the detailed route), read by `signoff run signoff/sgm_top.toml --record` on commit bbaa5a7 with the slice views
-written again from extracted parasitics (recorded in runs/signoff.csv), and by the project's
-checks and the scan shift simulation on the same layout (runs/runs.rst "Fifth top pass: sign-off
-and the project's checks"). Every stage of that layout read slice views that had been timed
-without wires (runs/runs.rst "Slice views without wires"); the sign-off run of record reads the
-corrected views, and the flat figures (both netlists and SPEFs) use no view. The sixth pass (commit
-4317e89: views from extracted parasitics, one clock tree for the clock gates and the free flops)
-reached its global route; the seventh (commit 831c180: the same, with a cut leaf's far runs fed
-through repeaters) passed its global route stage (setup 0.0 ps at SS, hold -14.1 ps at FF), and
-its detailed route was lost with its machine (runs/runs.rst "Seventh top pass"). On a new
-machine every stage ran again from the committed files: the slice came out with every recorded
-figure (commit d6d4c03) and its sign-off run on commit 75dcde2 gave SIGNOFF PASS again, 28 checks
-(runs/runs.rst "Rebuild from the repository on a new machine"). The eighth top pass (commit
-d6d4c03: each scan chain ends on a top flop in the strip; the routing stage repairs to setup
-and hold margins) is routed in detail with no router violation, and the threshold-voltage ECO
-stage and the finishing stage ran on it (commit 3c737a6): setup -14.8 ps at SS (-55.5 ps
-before the ECO), hold -0.9 ps at FF, 56 pins over the slew limit, by the flow's own reports
-(runs/runs.rst "Eighth top pass: detailed route, threshold-voltage ECO and finishing stage").
-No sign-off run has read that layout yet, so the top's figures of record below are still the
-fifth pass's.
+used. The RTL is unchanged since commit 77b201b. The bench, coverage and mutant figures come from
+the top's function run on commit f5339e4, whose credits run measures the block drain. The slice's
+sign-off figures are those in runs/signoff.csv, recorded by `signoff run signoff/sgm_slice.toml
+--record` (SIGNOFF PASS, 28 checks), last on a rebuild of the slice from commit f5339e4 with the
+same figures as before (runs/runs.rst "Ninth top pass"). The top's sign-off figures of record
+are the fifth routed layout's, read by `signoff run signoff/sgm_top.toml --record` on commit
+bbaa5a7 and by the project's checks (runs/runs.rst "Fifth top pass: sign-off and the project's
+checks"). The eighth pass was routed and taken through the threshold-voltage ECO (commit
+3c737a6: setup -14.8 ps at SS, hold -0.9 ps at FF and 56 pins over the slew limit, by the flow's
+own reports), but no sign-off run read it before its build folder was lost with its machine.
+The ninth pass (commit 0c58c67) takes the slices' clock latency before the tree from the slice's
+view and has reached its global route stage.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -55,7 +40,7 @@ fifth pass's.
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
 | Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
 | Slice placed setup slack at SS, ideal clock | trial target -56 ps | +98.8 ps | slice grid and clock tree | met |
-| Top placed setup slack at SS, ideal clock | trial target -56 ps | -43.3 ps with the slice views of commit 3bf16cd (at u_slice_0/scan_in[0], a lockup latch into a slice), the same on the eighth pass; -11.2 ps with the old views, functional paths +82.0 ps | top placement of the sixth and eighth passes; count-table stage | met |
+| Top placed setup slack at SS, ideal clock | trial target -56 ps | +51.6 ps at u_slice_0/scan_in[0] from its lockup latch, top registers +79.4 ps, with the slices' clock pins led by the slice view's max_clock_tree_path (255.1 ps) | top placement of the ninth pass | met |
 | Slice setup and hold, extracted, every corner and mode | no negative slack | +51.5 ps setup (SS), +8.8 ps hold (FF) | slice grid and clock tree | met |
 | Slice DRC and LVS with the kit's decks | clean | clean | slice grid and clock tree | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
@@ -78,69 +63,58 @@ egress register's packing, which changes names only) and their reasons in the sp
 Closed: the specification and review table (doc/), the throughput and Murphi models, the full RTL
 of both levels, the self-checking bench with its bit-exact reference model, scan stitching at both
 levels with a shift simulation of each level's final netlist, and the slice. The slice's layout
-with the bitmap grid and the new clock branches is signed off (`signoff run
-signoff/sgm_slice.toml`: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv), and its
-hand-off views are built (`make slice-views`). The top is routed with no router violation, filled
-and streamed to GDS with the slices' layout (fifth pass), and its hand-off views are written from
-that layout (`make top-views`, again after the views fix of commit 3bf16cd). Its sign-off run of record (commit bbaa5a7): SIGNOFF OPEN with 28
-checks passed, among them drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, sdc,
-constrained, exceptions, clocks (clock slew is now met), power, ir and levels; open slack and
-electrical. (The run on commit 9128b11 with the old views had failed clocks only on its then
-stale pending row.)
+is signed off (`signoff run signoff/sgm_slice.toml`: SIGNOFF PASS, 28 checks, figures in
+runs/signoff.csv, last on commit f5339e4), and its hand-off views are built (`make slice-views`).
+The top's fifth pass is routed with no router violation, filled and streamed to GDS with the
+slices' layout, and its hand-off views were written from it (`make top-views`). Its sign-off run
+of record (commit bbaa5a7) gave SIGNOFF OPEN with 28 checks passed, among them drc, lvs, routing,
+equiv, rtl, gatesim, bench, coverage, mutants, sdc, constrained, exceptions, clocks, power, ir and
+levels, and slack and electrical open.
 
-Open (each stands in signoff/pending with its figure, or below):
-- The top is not signed off. Timing on the fifth pass at sign-off: setup -49.2 ps at SS at 35
-  endpoints, the spill arbiter's grant paths; output setup -146.8 ps at SS at 6 of the
-  `scan_out` ports, from the slices' scan outputs (the chains ended in the slices, far from the
-  ports; since commit d6d4c03 each chain passes its slice and then the rest of its top share,
-  and no `scan_out` path is among the worst at the eighth pass's clock tree stage or global
-  route, which is not yet routed in detail); hold -14.8 ps at SS (53 endpoints), -9.2 ps at TT (48) and -7.2 ps at
-  FF (89), all from the ingress unit's free capture flops into its payload rows behind clock
-  gates, the same in shift mode, so shift mode is not closed either. Slew over the limit at 93
-  pins at SS (worst 0.48 ns at repair wire buffers' inputs).
-- The clock trees as the builder made them: the clock gates on one tree and the free flops on
-  another, parting just behind the clock mux, about 440 ps above the flops at SS. Both the setup
-  misses (free `grant_q` into gated flops) and the hold misses (free capture flops into gated
-  payload rows, launch clock 615.4 ps, capture 753.8 ps) run between the two trees. The clock
-  tree stage now builds one tree over gates and free flops and gives free flops beside gates a
-  leaf buffer of their own (commit 938bc95; runs, "One clock tree for the clock gates and the
-  free flops (probe)": on the fifth pass's placement the worst hold path gains 26 ps at SS before
-  repair). The sixth and seventh passes run on that stage; neither has been
-  routed in detail yet.
-- Flat timing over the top and all slices (`make check-flat-timing`, fifth pass): setup -143.7 ps
-  at SS at `scan_out[6]`, 115 ps worse than the top's own reading with the slice's Liberty view.
-  The views of both levels had been written with pin loads alone, since `extract_parasitics`
-  does not hand its result to the timer (at SS the slice's max clock tree path was 202.2 ps in
-  the old view, 255.1 ps once the SPEF is read back, and its scan output arc 283.3 against
-  352.1 ps). The views scripts now read the SPEF back (commit 3bf16cd), the views of both
-  levels are written again, and the sixth pass starts from the floorplan on them.
-- The clock tree: insertion 819.7 ps and skew 169.2 ps at SS, flat over the top and all slices
-  on the fifth pass (third pass 1,007.7 and 276.8 ps), against 595 and 100 ps. The slices' pins
-  come about 545 ps after `clk` (the clock mux alone costs 100 ps, and the port's repeaters
-  150 ps); the slice's own 276 ps are over the plan's 220 ps.
-- Slew: the fifth pass's 93 pins over the limit (81 with the old slice views) lie at repair wire buffers' inputs (worst
-  wire21028/A, 0.48 ns; third pass 627 pins, 0.61 ns), after the routing stage took M2 to M5 from
-  the slices' side margins and repairs slew to 20% under the Liberty's limit (commit fbc54f3).
-- The routing stage's incremental global routes end with a few gcells over capacity in the
-  strip on most passes, which stops the router (GRT-0116); the design is then routed globally
-  again from the start (about 8 minutes each), and pin hold cells and the last repair run again
-  on those routes. On the fifth pass that happened three times.
-- The ECO stage (`make top-eco`, flow/top/eco.tcl) swaps cells between their LVT, RVT and
-  SLVT flavours alone, which share outline and pins, so that no wire is cut and no cell moves
-  (an ECO that inserts cells is routed again whole by the detailed router in a new session:
-  runs, "Hold ECO in a new session on the fifth pass (probe)"). On the eighth pass's detailed
-  route it took setup from -55.5 to -14.8 ps at SS and slew from 86 to 56 pins, in 221 swaps,
-  and found nothing to swap for the hold miss. What is left:
-  setup at the region clock gates' enables in `u_ahb_regs` from the AHB write data (610 ps of
-  input delay, into gates clocked about 240 ps before the launch reference), which wants a
-  register stage or a later gate clock; hold -0.9 ps at FF on an egress queue's row into
-  another's (a scan path); 56 repair wire buffers' inputs over the slew limit, the worst
-  503.9 ps. No sign-off run has read the eighth pass's layout.
-- The top's routing stage takes more than a session leaves: on the fifth pass global route and
-  repair 1 h 9 min and detailed routing 4 h 16 min on fourteen threads, and the machines since
-  are slower (the slice's detailed route 2 h 9 min against 100 minutes). A detailed route must
-  start at a session's beginning from a global route stage already in the build folder, and
-  its sign-off run falls to the session after.
+Open (each stands in signoff/pending with its figure, or below). The top's pending rows are keyed
+by the items that missed (`slack:setup/func/SS`, `slack:output_setup/func/SS`, `slack:hold/*`,
+`electrical:slew/*`), so a miss of any other item fails the verdict.
+- The top is not signed off, and shift mode is not closed. At sign-off on the fifth pass: setup
+  -49.2 ps at SS at 35 endpoints (the spill arbiter's grant paths), output setup -146.8 ps at SS
+  at 6 `scan_out` ports (the slices' scan outputs), hold -14.8 ps at SS, -9.2 ps at TT and
+  -7.2 ps at FF (the ingress unit's capture flops into its payload rows), the same hold misses in
+  shift mode, and slew over the limit at 93 pins at SS (worst 0.48 ns, at repair wire buffers'
+  inputs). Later passes end each scan chain on a top flop (commit d6d4c03) and build one clock
+  tree over gates and free flops (commit 938bc95).
+- The compactor's emission onto egress misses the statement of work's one entry a cycle: a fully
+  touched block's 64 lanes take 79 cycles (0.81 lanes a cycle), alone and with every slice busy.
+  The out link's four credits on its five-cycle loop allow four lanes in five cycles, and with
+  more places the compactor, which grants a zero write only in a cycle without a read, would still
+  take 67. The bench's credits run measures it and fails above 79 (signoff/pending,
+  egress_lane_rate).
+- The ninth pass (commit 0c58c67) is the current flow: the eighth pass's, with the slices' clock
+  latency before the tree taken from the slice's view. It has reached its global route stage with
+  setup 0.0 ps at SS, hold +18.3 ps at SS and -8.8 ps at FF (`ahb_hwdata[2]` into
+  `u_ahb_regs/in_error`), 7 pins over the slew limit and 3 gcells over capacity. Its detailed
+  route, the ECO stage, the finishing stage and the sign-off run have not run.
+- The eighth pass was routed in detail (0 router violations) and taken through the ECO stage:
+  setup -14.8 ps at SS at the AHB region clock gates' enables from the write data, which want a
+  register stage or a later gate clock; hold -0.9 ps at FF on an egress queue's row into another's
+  (a scan path); 56 repair wire buffers' inputs over the slew limit, worst 503.9 ps. No sign-off
+  run read it, and its build folder is gone.
+- Flat timing over the top and all slices (`make check-flat-timing`, fifth pass): setup
+  -143.7 ps at SS at `scan_out[6]`, hold -14.8 ps at SS and -7.2 ps at FF.
+- The clock tree: insertion 819.7 ps and skew 169.2 ps at SS flat over the top and all slices on
+  the fifth pass, against 595 and 100 ps. The slices' pins come about 545 ps after `clk` (the
+  clock mux alone about 100 ps, the port's repeaters about 170 ps), and the slice's own tree takes
+  276 ps against the plan's 220 ps. A trunk with the mux beside the `clk` port and shorter gated
+  branches in the slice are not started.
+- The ECO stage (`make top-eco`) swaps cells between their LVT, RVT and SLVT flavours alone, which
+  share outline and pins, so no wire is cut and no cell moves. An ECO that inserts cells is routed
+  again whole by the detailed router in a new session (runs, "Hold ECO in a new session on the
+  fifth pass (probe)").
+- The top's routing stage takes more than a session leaves: global route and repair about 30 to
+  40 minutes, detailed routing about 4 h 45 min on fourteen threads on these machines. A detailed
+  route must start at a session's beginning from a global route stage already in the build
+  folder, and its sign-off run falls to the session after. With an empty build folder the slice
+  comes first (`make slice-views`, about 2 h 25 min).
+- The global routes' slew and wire estimate is not calibrated against extraction (the eighth pass:
+  worst slew 364.7 ps at global route, 503.9 ps extracted).
 
 ## Using the repository
 
