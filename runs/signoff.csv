@@ -1,4 +1,6 @@
 name,figure,value
+sgm_slice,bench_block_drain_cycles,79
+sgm_slice,bench_block_drain_cycles_all_slices,79
 sgm_slice,bench_stride8_completion_cycles,144
 sgm_slice,bench_sustained_entries_per_kcycle,7190
 sgm_slice,bench_update_latency_ingress_to_write_max,11
