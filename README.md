@@ -18,7 +18,7 @@ threshold-voltage ECO and finishing stage").
 ## Targets and results
 
 The figures come from the runs named in runs/runs.rst, which says which commit and netlist each
-used. The RTL is unchanged since commit 77b201b. The bench, coverage and mutant figures come from
+used. The RTL is unchanged since commit 3d0bba0. The bench, coverage and mutant figures come from
 the top's function run on commit f5339e4, whose credits run measures the block drain. The slice's
 sign-off figures are those in runs/signoff.csv, recorded by `signoff run signoff/sgm_slice.toml
 --record` (SIGNOFF PASS, 28 checks), last on a rebuild of the slice from commit f5339e4 with the
