@@ -38,7 +38,7 @@ view and has reached its global route stage.
 | Compactor emission onto egress (statement of work, Function) | one touched entry a cycle, 64 cycles for a fully touched block | 79 cycles (0.81 lanes a cycle), one slice alone and all eight at once: the out link's four credits on its five-cycle loop; with more places the compactor's zero writes would still leave 67 | bench test=credits (figures block_drain_cycles, block_drain_cycles_all_slices) | open, a listed miss |
 | Withdrawn `fakeram_256x128` in a netlist | none | none in the synthesized and final netlists of both levels | make check-withdrawn | met |
 | Slice synthesized cells (bar 1.5 x 52,000) | at most 78,000 | 34,139 | slice sign-off run, size | met |
-| Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,778 (50,933 with buffers and the slices) | top synthesis with the count-table stage | met |
+| Top synthesized cells (bar 1.5 x 32,000) | at most 48,000 logic cells | 46,801 (50,938 with buffers and the slices) | top synthesis of commit 3d0bba0 (runs/runs.rst "Rebuild from the repository on a new machine") | met |
 | Slice placed setup slack at SS, ideal clock | trial target -56 ps | +98.8 ps | slice grid and clock tree | met |
 | Top placed setup slack at SS, ideal clock | trial target -56 ps | +51.6 ps at u_slice_0/scan_in[0] from its lockup latch, top registers +79.4 ps, with the slices' clock pins led by the slice view's max_clock_tree_path (255.1 ps) | top placement of the ninth pass | met |
 | Slice setup and hold, extracted, every corner and mode | no negative slack | +51.5 ps setup (SS), +8.8 ps hold (FF) | slice grid and clock tree | met |
