@@ -10,6 +10,8 @@ TOP_SYNTH_NETLIST ?= build/sgm_top_synth/1_synth.v
 SLICE_SYNTH_NETLIST ?= build/sgm_slice/1_synth.v
 CHECK_NETLISTS ?= $(SLICE_SYNTH_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_SYNTH_NETLIST) $(TOP_FINAL_NETLIST)
 TOP_CHECK_DB ?= build/sgm_top/4_place.odb
+DRIVERS_BEFORE ?= build/sgm_top/4_place.odb
+DRIVERS_AFTER ?= build/sgm_top/6_final.odb
 TOP_IR_REPORT ?= build/signoff/sgm_top/report.json
 SLICE_IR_REPORT ?= build/signoff/sgm_slice/report.json
 
@@ -27,15 +29,15 @@ expect_failure = out=$$($(2) 2>&1); status=$$?; echo "$$out" | sed 's/^/  /'; \
   fi
 
 .PHONY: checks checks-negative check-flat-timing check-clock-tree check-slvt check-withdrawn
-.PHONY: check-ir-sum check-top-floorplan sim-fourstate sim-fourstate-synth sim-fourstate-final
+.PHONY: check-ir-sum check-top-floorplan check-logical-drivers sim-fourstate sim-fourstate-synth sim-fourstate-final
 .PHONY: check-flat-timing-negative check-clock-tree-negative check-slvt-negative check-withdrawn-negative
-.PHONY: check-ir-sum-negative check-top-floorplan-negative sim-fourstate-negative flat-negative-sessions
+.PHONY: check-ir-sum-negative check-top-floorplan-negative check-logical-drivers-negative sim-fourstate-negative flat-negative-sessions
 
-checks: check-flat-timing check-clock-tree check-slvt check-withdrawn check-ir-sum check-top-floorplan \
+checks: check-flat-timing check-clock-tree check-slvt check-withdrawn check-ir-sum check-top-floorplan check-logical-drivers \
   sim-fourstate sim-fourstate-synth sim-fourstate-final
 
 checks-negative: check-flat-timing-negative check-clock-tree-negative check-slvt-negative \
-  check-withdrawn-negative check-ir-sum-negative check-top-floorplan-negative sim-fourstate-negative
+  check-withdrawn-negative check-ir-sum-negative check-top-floorplan-negative check-logical-drivers-negative sim-fourstate-negative
 
 # Flat timing sessions: each mode and corner over the top and all slices
 #
@@ -72,6 +74,10 @@ check-ir-sum:
 check-top-floorplan:
 	CHECK_DB=$(TOP_CHECK_DB) CHECK_NETLIST=$(TOP_SYNTH_NETLIST) \
 	  openroad -no_init -no_splash -exit -threads 2 scripts/check_top_floorplan.tcl
+
+# Every cell input of the top keeps its logical drivers from placement to a later stage
+check-logical-drivers:
+	bash scripts/check_logical_drivers.sh $(DRIVERS_BEFORE) $(DRIVERS_AFTER) $(CHECKS_BUILD)/drivers
 
 # Four-state simulation after a reset of minimum length: RTL, then the synthesized and
 # the final netlists of both levels
@@ -139,6 +145,14 @@ check-top-floorplan-negative:
 	@$(call expect_failure,top floorplan pins,env CHECK_DB=$(CHECKS_BUILD)/negative/top_faults.odb \
 	  CHECK_NETLIST=$(TOP_SYNTH_NETLIST) openroad -no_init -no_splash -exit -threads 2 \
 	  scripts/check_top_floorplan.tcl,ahb_hsel is on the bottom edge)
+
+# Slice 4's port_msg0[51] fed from bit 50
+check-logical-drivers-negative:
+	mkdir -p $(CHECKS_BUILD)/negative
+	CHECK_DB=$(DRIVERS_BEFORE) FAULT_DB=$(CHECKS_BUILD)/negative/drivers_fault.odb \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/logical_drivers_fault.tcl
+	@$(call expect_failure,logical drivers,bash scripts/check_logical_drivers.sh $(DRIVERS_BEFORE) \
+	  $(CHECKS_BUILD)/negative/drivers_fault.odb $(CHECKS_BUILD)/negative/drivers,changed: u_slice_4:)
 
 # The same simulation with no reset at all
 sim-fourstate-negative:

@@ -5,6 +5,17 @@
 # path. Each chain keeps its flops, its ends and its length, and takes the flops behind
 # its slice one leaf after another, in the order in which the placed chain first reached
 # each leaf; the head flop before the slice keeps its place.
+# Input pins and output ports on a net
+proc net_sinks {net} {
+  set sinks [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
 proc reorder_top_scan {listing} {
   set block [ord::get_db_block]
 
@@ -35,12 +46,19 @@ proc reorder_top_scan {listing} {
     set slice_inverted [expr {($inverted + $share) % 2}]
 
     # Walk back from the scan_out port, through buffers, to the lockup latch behind the
-    # slice. The end is the port, or the input of the buffer nearest the last flop.
+    # slice. The end is the port, or the input of the buffer nearest the last flop among
+    # those that drive the way to the port alone.
+    #
+    # The last flop's output is often also a functional net, and repair may buffer the
+    # two together. Moving such a buffer's input would carry the functional loads to the
+    # new last flop (the ninth pass's clock tree stage fed slice 4's port_msg0[51] from a
+    # queue row of slice 0 so), so the end stops below the first shared buffer.
     set port [$block findBTerm "scan_out\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
       error "reorder_top_scan: no scan_out\[$chain\] net"
     }
     set end $port
+    set end_found 0
     set flops {}
     set net [$port getNet]
     while {$net ne $start_net} {
@@ -48,8 +66,12 @@ proc reorder_top_scan {listing} {
       if {$driver eq "NULL"} {
         error "reorder_top_scan: chain $chain stops at undriven net [$net getName]"
       } elseif {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-        if {![llength $flops]} {
-          set end [[$driver getInst] findITerm A]
+        if {![llength $flops] && !$end_found} {
+          if {[net_sinks $net] == 1} {
+            set end [[$driver getInst] findITerm A]
+          } else {
+            set end_found 1
+          }
         }
         set net [[[$driver getInst] findITerm A] getNet]
       } elseif {[$driver getMTerm] ne "NULL" && [[$driver getMTerm] getName] eq "QN"} {
