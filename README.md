@@ -10,10 +10,10 @@ slab banks and two `fakeregfile_64x64` bitmaps (80 macros in the engine).
 
 ![sgm_top after detailed routing](runs/sgm_top_route.png)
 
-The top after detailed routing and the ECO, before fill: the eight slices in a 2 x 4 array
-above the south strip, 54.8 um deep, that holds the top's own logic, with the slices' clock
-buffers below each slice (eighth top pass, runs/runs.rst "Eighth top pass: detailed route,
-threshold-voltage ECO and finishing stage").
+The top of the ninth top pass from its finishing stage's database, after detailed routing, the
+threshold-voltage ECO and fill: the eight slices in a 2 x 4 array above the south strip, 54.8 um
+deep, that holds the top's own logic, with the slices' clock buffers below each slice
+(runs/runs.rst "Ninth top pass: detailed route, threshold-voltage ECO and finishing stage").
 
 ## Targets and results
 
@@ -29,7 +29,12 @@ checks"). The eighth pass was routed and taken through the threshold-voltage ECO
 3c737a6: setup -14.8 ps at SS, hold -0.9 ps at FF and 56 pins over the slew limit, by the flow's
 own reports), but no sign-off run read it before its build folder was lost with its machine.
 The ninth pass (commit 0c58c67) takes the slices' clock latency before the tree from the slice's
-view and has reached its global route stage.
+view. It is routed in detail with no router violation and taken through the ECO and finishing
+stages (setup 0.0 ps at SS, hold +17.9 ps at SS and -6.4 ps at FF, 67 pins over the slew limit,
+by the flow's own reports), but its clock tree stage's scan reorder fed slice 4's
+`port_msg0[51]` from another net, so the layout does not implement the design; a sign-off run
+started on it found that and was stopped before its end, with nothing recorded (runs/runs.rst
+"Ninth top pass: sign-off finds a scan reorder fault").
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -87,11 +92,16 @@ by the items that missed (`slack:setup/func/SS`, `slack:output_setup/func/SS`, `
   more places the compactor, which grants a zero write only in a cycle without a read, would still
   take 67. The bench's credits run measures it and fails above 79 (signoff/pending,
   egress_lane_rate).
-- The ninth pass (commit 0c58c67) is the current flow: the eighth pass's, with the slices' clock
-  latency before the tree taken from the slice's view. It has reached its global route stage with
-  setup 0.0 ps at SS, hold +18.3 ps at SS and -8.8 ps at FF (`ahb_hwdata[2]` into
-  `u_ahb_regs/in_error`), 7 pins over the slew limit and 3 gcells over capacity. Its detailed
-  route, the ECO stage, the finishing stage and the sign-off run have not run.
+- The ninth pass (commit 0c58c67): the eighth pass's flow, with the slices' clock latency before
+  the tree taken from the slice's view. It is routed in detail with no router violation and taken
+  through the ECO and finishing stages: setup 0.0 ps at SS, hold +17.9 ps at SS and -6.4 ps at FF
+  (a scan hop between spill links with 105 ps of clock skew), 67 pins over the slew limit (repair
+  wire buffers' inputs, worst 467.3 ps), by the flow's own reports. Its layout is not the design:
+  the clock tree stage's scan reorder moved a repair buffer's input that also fed functional
+  loads, so slice 4's `port_msg0[51]` is fed from a queue row of slice 0. A sign-off run started
+  on it and stopped before its end, with nothing recorded, failed equiv (1 of 1,144 items) and
+  every final-netlist gatesim run at slice 4. The reorder is fixed and checked by
+  `make check-logical-drivers` (commit b9028be); the pass is run again from the clock tree stage.
 - The eighth pass was routed in detail (0 router violations) and taken through the ECO stage:
   setup -14.8 ps at SS at the AHB region clock gates' enables from the write data, which want a
   register stage or a later gate clock; hold -0.9 ps at FF on an egress queue's row into another's
