@@ -14,8 +14,10 @@
 #   hold:  cells on the paths that miss hold go one flavour slower (SLVT to LVT, LVT to
 #          RVT) where every path through them keeps a setup reserve.
 # A swap that leaves its cell's pins short of the reserve after the round's timing is taken
-# back, and that cell is not tried again in the phase. Sequential cells, clock gates, the clock tree, tie cells and the slices are never
-# swapped, and the SLVT share of the top's cells stays under the specification's 35%.
+# back, and that cell is not tried again in the phase. Clock gates, latches, the clock tree,
+# tie cells and the slices are never swapped; flip-flops are swapped in the hold phase alone,
+# one flavour slower, which delays their clock-to-output on the paths that they launch. The
+# SLVT share of the top's cells stays under the specification's 35%.
 #
 # ECO_PARASITICS=placement times on the placement's estimate in place of extraction, for a
 # probe of the stage on a database without detailed routes; such a run writes nothing to
@@ -65,6 +67,8 @@ report_stage "routed, before ECO"
 set eco(faster) {R L L SL SL SL}
 set eco(slower) {SL L L R R R}
 set eco(fixed) {DFF* SDF* DHL* DLL* ICG* TAPCELL* FILLER* DECAP* TIEHI* TIELO*}
+# Flip-flops that the hold phase may make slower (not latches, clock gates or anything else)
+set eco(hold_flops) {^(DFFH|SDFH)}
 proc flavour_of {master_name} {
   if {[regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master_name -> base vt]} {
     return [list $base $vt]
@@ -106,25 +110,30 @@ proc swap_target {sta_inst direction} {
   if {$inst eq "NULL" || $inst eq ""} {
     return ""
   }
-  foreach pin [get_pins -quiet -of_objects $sta_inst] {
-    if {[sta::is_clock $pin]} {
-      return ""
-    }
-  }
   set master [[$inst getMaster] getName]
   set parts [flavour_of $master]
   if {![llength $parts]} {
     return ""
   }
   lassign $parts base vt
-  foreach pattern $eco(fixed) {
-    if {[string match $pattern $base]} {
+  # A launching flip-flop may go one flavour slower for hold: its clock pin is on the clock
+  # network, and the flavours' clock pin capacitances differ by a few per cent.
+  set flop [expr {$direction eq "slower" && [regexp $eco(hold_flops) $base]}]
+  foreach pin [get_pins -quiet -of_objects $sta_inst] {
+    if {[sta::is_clock $pin] && !($flop && [string match */CLK [get_full_name $pin]])} {
       return ""
+    }
+  }
+  if {!$flop} {
+    foreach pattern $eco(fixed) {
+      if {[string match $pattern $base]} {
+        return ""
+      }
     }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !($flop && [[$iterm getMTerm] getName] eq "CLK")} {
       return ""
     }
   }
@@ -215,11 +224,15 @@ proc unswap_cells {done} {
 }
 # Swaps that leave the other check short of its reserve at some pin of their cell go back;
 # returns those that stay
-proc keep_swaps {phase round done other reserve} {
+# A swapped flip-flop also goes back where its own worst slack on the phase's check (own)
+# is below what it was (before), as at its data input, whose hold time differs by flavour.
+proc keep_swaps {phase round done other reserve {own ""} {before {}}} {
   global eco
   set back {}
   dict for {inst from} $done {
     if {[inst_slack $inst $other] < $reserve} {
+      dict set back $inst $from
+    } elseif {[dict exists $before $inst] && [inst_slack $inst $own] < [dict get $before $inst]} {
       dict set back $inst $from
     }
   }
@@ -228,12 +241,27 @@ proc keep_swaps {phase round done other reserve} {
     dict unset done $inst
     dict set eco(refused) $inst 1
   }
+  return [list $done $back]
+}
+proc log_swaps {phase round done} {
+  global eco
   dict for {inst from} $done {
     set to [[[sta::sta_to_db_inst $inst] getMaster] getName]
     puts $eco(log) "$phase $round [get_full_name $inst] $from $to"
     incr eco(count)
   }
-  return [list $done $back]
+}
+
+# Worst slack over the scenes (ps)
+proc worst_over_scenes {min_max} {
+  set worst 1e30
+  foreach scene [sta::scenes] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Paths that miss a check by the margin: for each endpoint its worst path over the scenes,
@@ -291,8 +319,25 @@ proc eco_phase {phase min_max margin direction other reserve per_path} {
         incr taken
       }
     }
-    lassign [keep_swaps $phase $round [swap_cells $targets] $other $reserve] done back
+    set before {}
+    dict for {inst to} $targets {
+      if {[regexp $eco(hold_flops) [lindex [flavour_of $to] 0]]} {
+        dict set before $inst [inst_slack $inst $min_max]
+      }
+    }
+    set worst_before [worst_over_scenes $min_max]
+    lassign [keep_swaps $phase $round [swap_cells $targets] $other $reserve $min_max $before] done back
     puts "eco: $phase round $round, [dict size $endpoints] endpoints within $margin ps, [dict size $targets] swaps tried, [dict size $back] taken back"
+    # A round that leaves the phase's own worst slack below where it began goes back whole,
+    # and the phase ends
+    set worst_after [worst_over_scenes $min_max]
+    if {$worst_after < $worst_before - 0.05} {
+      unswap_cells $done
+      puts [format "eco: %s round %d taken back whole: worst slack %.1f ps after it, %.1f ps before; now %.1f ps" \
+        $phase $round $worst_after $worst_before [worst_over_scenes $min_max]]
+      break
+    }
+    log_swaps $phase $round $done
     if {![dict size $done]} break
   }
 }
@@ -331,6 +376,7 @@ proc eco_slew {} {
       }
     }
     lassign [keep_swaps slew $round [swap_cells $targets] min $eco(hold_reserve)] done back
+    log_swaps slew $round $done
     puts "eco: slew round $round, [dict size $pins] pins over the limit, [dict size $targets] swaps tried, [dict size $back] taken back"
     if {![dict size $done]} break
   }

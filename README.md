@@ -141,7 +141,7 @@ the project's sign-off. `rumur` (Debian) is needed for `make model` alone.
 | `make top-grt`, `make top-route`, `make top-eco` | the top's global route with its repairs, its detailed route from that database, and the threshold-voltage ECO on the detailed routes, each a stage of its own |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's checks and the scan shift simulation |
-| `make checks`, `make checks-negative` | the project's own checks beside sign-off, and a planted fault for each |
+| `make checks`, `make checks-negative` | the project's own checks beside sign-off, and a planted fault for each: flat timing, the flat clock tree, SLVT share, withdrawn shapes, the summed IR drop, the top's floorplan and scan, the top's logical drivers from placement to the final database (`make check-logical-drivers`), and four-state simulation |
 | `make model` | the Murphi models (outside CI) |
 
 The test command is `make test`.
