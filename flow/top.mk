@@ -93,7 +93,7 @@ top-route: top-grt
 
 # ECO on the routed database: threshold-voltage swaps alone, on the routes' extraction
 top-eco: top-route
-	$(STAGE) $(TOP_BUILD)/.eco.stamp -i flow/top/eco.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
+	$(STAGE) $(TOP_BUILD)/.eco.stamp -i flow/top/eco.tcl -i flow/top/eco_apply.tcl -i flow/slice/stage_report.tcl $(TOP_COMMON) \
 	  -i $(TOP_BUILD)/5_2_route.odb -o $(TOP_BUILD)/5_3_eco.odb -- \
 	  env TOP_THREADS=8 $(TOP_RUN) $(TOP_BUILD)/logs/5_3_eco.log flow/top/eco.tcl
 

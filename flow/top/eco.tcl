@@ -395,6 +395,10 @@ puts [format "eco: %d swaps; SLVT %d of %d top cells (%.1f%%)" $eco(count) $eco(
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The database is written by a session of its own from the routed database and the swap
+# list (flow/top/eco_apply.tcl), since this session's extraction dropped the router's patches.
 if {![info exists ::env(ECO_PARASITICS)]} {
-  write_db $eco_out/5_3_eco.odb
+  exec env ECO_SOURCE=$eco_source ECO_SWAPS=$eco_out/reports/5_3_eco_swaps.txt \
+    ECO_DB=$eco_out/5_3_eco.odb openroad -no_init -no_splash -exit -threads 1 \
+    flow/top/eco_apply.tcl >@ stdout 2>@ stderr
 }

@@ -10,10 +10,10 @@ slab banks and two `fakeregfile_64x64` bitmaps (80 macros in the engine).
 
 ![sgm_top after detailed routing](runs/sgm_top_route.png)
 
-The top of the ninth top pass from its finishing stage's database, after detailed routing, the
+The top of the tenth top pass from its finishing stage's database, after detailed routing, the
 threshold-voltage ECO and fill: the eight slices in a 2 x 4 array above the south strip, 54.8 um
 deep, that holds the top's own logic, with the slices' clock buffers below each slice
-(runs/runs.rst "Ninth top pass: detailed route, threshold-voltage ECO and finishing stage").
+(runs/runs.rst "Tenth top pass: detailed route, ECO, finishing stage and sign-off").
 
 ## Targets and results
 
@@ -23,18 +23,16 @@ the top's function run on commit f5339e4, whose credits run measures the block d
 sign-off figures are those in runs/signoff.csv, recorded by `signoff run signoff/sgm_slice.toml
 --record` (SIGNOFF PASS, 28 checks), last on a rebuild of the slice from commit f5339e4 with the
 same figures as before (runs/runs.rst "Ninth top pass"). The top's sign-off figures of record
-are the fifth routed layout's, read by `signoff run signoff/sgm_top.toml --record` on commit
-bbaa5a7 and by the project's checks (runs/runs.rst "Fifth top pass: sign-off and the project's
-checks"). The eighth pass was routed and taken through the threshold-voltage ECO (commit
-3c737a6: setup -14.8 ps at SS, hold -0.9 ps at FF and 56 pins over the slew limit, by the flow's
-own reports), but no sign-off run read it before its build folder was lost with its machine.
-The ninth pass (commit 0c58c67) takes the slices' clock latency before the tree from the slice's
-view. It is routed in detail with no router violation and taken through the ECO and finishing
-stages (setup 0.0 ps at SS, hold +17.9 ps at SS and -6.4 ps at FF, 67 pins over the slew limit,
-by the flow's own reports), but its clock tree stage's scan reorder fed slice 4's
-`port_msg0[51]` from another net, so the layout does not implement the design; a sign-off run
-started on it found that and was stopped before its end, with nothing recorded (runs/runs.rst
-"Ninth top pass: sign-off finds a scan reorder fault").
+are the tenth routed layout's (flow of commit cc4ab76), read by `signoff run
+signoff/sgm_top.toml --record` (SIGNOFF FAIL: 24 checks passed, routing, drc, lvs and clocks
+failed, slack and electrical open; its figures are in runs/signoff.csv) and by the project's
+checks (runs/runs.rst "Tenth top pass: detailed route, ECO, finishing stage and sign-off").
+The ninth pass's layout fed slice 4's `port_msg0[51]` from another net through a fault of the
+clock tree stage's scan reorder, fixed in commit b9028be; a sign-off run started on it was
+stopped before its end (runs/runs.rst "Ninth top pass: sign-off finds a scan reorder fault").
+The tenth pass's routing and drc misses come from its ECO stage, which wrote its database
+without the router's patches; the stage was changed after the run (flow/top/eco_apply.tcl, see
+"What is closed and what is open"), and no sign-off has read a layout from the changed stage.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -50,15 +48,15 @@ started on it found that and was stopped before its end, with nothing recorded (
 | Slice DRC and LVS with the kit's decks | clean | clean | slice grid and clock tree | met |
 | Slice static IR drop | 1.0% (the slice's share of 3%) | 0.393% VDD, 0.345% VSS | slice grid and clock tree | met |
 | Insertion delay inside a slice (plan) | 220 ps | 276 ps at SS, 56 ps of skew | slice grid and clock tree | open |
-| Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | 819.7 ps and 169.2 ps at SS on the fifth routed top (third: 1,007.7 and 276.8 ps) | make check-clock-tree, fifth top pass | open |
-| Top setup and hold, every corner and mode | no negative slack | sign-off: setup -49.2 ps at SS (35 endpoints, the spill arbiter's grant paths), output setup -146.8 ps at SS (6 endpoints, the slices' scan outputs, the worst scan_out[6]), hold -14.8 ps at SS (53), -9.2 ps at TT (48), -7.2 ps at FF (89), the same hold misses in shift mode; no recovery or removal miss. Flat: func SS setup -143.7 ps at scan_out[6] through slice 3's scan output, hold -14.8 ps at SS and -7.2 ps at FF (the ingress unit's capture flops into its payload rows) | top sign-off run, make check-flat-timing, fifth top pass | open |
-| Top routing, DRC and LVS | clean | 0 router violations; routing and lvs passed; drc passed (on the 447 windows of the die's 2,232 that the command draws) | top sign-off run, fifth top pass | met |
-| Static IR drop, top and sum | 2.0% top, 3% sum | top 1.379% VDD, 1.274% VSS; sum 1.772% and 1.619% | top sign-off run, make check-ir-sum, fifth top pass | met |
-| Top slew, clock slew and port skew | Liberty and the specification's limits | slew over 0.32 ns at 93 pins at SS, 54 at TT, 53 at FF (worst 0.48 ns, at repair wire buffers); clock slew and port skew met | top sign-off run, fifth top pass | open |
-| Top netlist against the RTL (rtl) and the synthesized netlist (equiv) | proved equal | equiv 6 of 6 items, rtl 6 of 6, with the slices' scan inputs held at 0 in functional mode | top sign-off run, fifth top pass | met |
-| SLVT share | at most 35% of cells | slice 25.4% synthesized, 18.2% final; top 0% synthesized, 0.99% final | make check-slvt, fifth top pass | met |
-| Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits; top and slices' final netlists: 16 chains, 8,235 bits; none wrong | make scan-sim-slice (slice at 793eb18), scripts/sim_scan_shift.sh top on the fifth pass | met |
-| No control output unknown after reset (four-state) | none | none on the RTL, the synthesized and the final netlists | make sim-fourstate, sim-fourstate-synth, sim-fourstate-final | met |
+| Insertion delay and skew, flat over top and slices | 595 ps, 100 ps | 918.8 ps and 280.8 ps at SS on the tenth routed top (fifth: 819.7 and 169.2 ps) | make check-clock-tree, tenth top pass | open |
+| Top setup and hold, every corner and mode | no negative slack | sign-off: setup and output setup met at every corner in both modes; hold -21.8 ps at FF (128 endpoints in func, 129 in shift) and -4.8 ps at TT (5 and 6), the ingress unit's capture flops into its need rows; no recovery or removal miss. Flat: func SS setup 0.0 ps and hold +1.1 ps, func FF hold -22.4 ps, shift hold -4.4 ps at SS and -29.0 ps at FF | top sign-off run, make check-flat-timing, tenth top pass | open |
+| Top routing, DRC and LVS | clean | 0 router violations and 0 antenna violations in the detailed route stage; sign-off: routing failed (corner spacing, end-of-line, spacing and minimum area on M2 to M6, read without the router's patches), drc failed on the 447 windows drawn (V1.M2.EN.2 56,157, M3.S.6 5,850 and four more rules), lvs failed on 13 M2 shapes missing from the GDS. The fifth pass passed all three | top sign-off run, tenth top pass | open |
+| Static IR drop, top and sum | 2.0% top, 3% sum | top 1.379% VDD, 1.275% VSS (tenth pass); sum 1.772% and 1.619% (fifth pass, make check-ir-sum, not run on the tenth) | top sign-off run, tenth and fifth top passes | met |
+| Top slew, clock slew and port skew | Liberty and the specification's limits | slew over 0.32 ns at 43 pins at SS, 31 at TT, 34 at FF (worst 0.519 ns, at repair wire buffers' inputs); clock slew 127.4 ps at TT at 11 of 19,511 clock pins against 60 ps (SS and FF met); port skew met | top sign-off run, tenth top pass | open |
+| Top netlist against the RTL (rtl) and the synthesized netlist (equiv) | proved equal | equiv 6 of 6 items, rtl 6 of 6, with the slices' scan inputs held at 0 in functional mode; gatesim 24 of 24 runs on the final netlist | top sign-off run, tenth top pass | met |
+| SLVT share | at most 35% of cells | slice 25.4% synthesized, 18.2% final; top 0% synthesized, 0.99% final on the fifth pass (make check-slvt, not run on the tenth; the tenth pass's ECO stage counts 1.4% of the top's cells) | make check-slvt, fifth top pass | met |
+| Scan shift, every chain | no lost or flipped bit | slice final netlist: 2 chains, 1,028 bits; top and slices' final netlists: 16 chains, 8,235 bits; none wrong | make scan-sim-slice (slice at 793eb18), make scan-sim-top on the tenth pass | met |
+| No control output unknown after reset (four-state) | none | none on the RTL and the synthesized netlists; on the tenth pass's final netlist 8 of the 16 `scan_out` ports stay unknown in functional mode (chains end on top flops without reset since commit d6d4c03) | make sim-fourstate, sim-fourstate-synth, sim-fourstate-final | open |
 
 ## What is closed and what is open
 
@@ -71,60 +69,61 @@ levels with a shift simulation of each level's final netlist, and the slice. The
 is signed off (`signoff run signoff/sgm_slice.toml`: SIGNOFF PASS, 28 checks, figures in
 runs/signoff.csv, last on commit f5339e4), and its hand-off views are built (`make slice-views`).
 The top's fifth pass is routed with no router violation, filled and streamed to GDS with the
-slices' layout, and its hand-off views were written from it (`make top-views`). Its sign-off run
-of record (commit bbaa5a7) gave SIGNOFF OPEN with 28 checks passed, among them drc, lvs, routing,
-equiv, rtl, gatesim, bench, coverage, mutants, sdc, constrained, exceptions, clocks, power, ir and
-levels, and slack and electrical open.
+slices' layout, and its hand-off views were written from it (`make top-views`); its sign-off run
+(commit bbaa5a7) gave SIGNOFF OPEN with drc, lvs and routing passed and slack and electrical open.
 
 Open (each stands in signoff/pending with its figure, or below). The top's pending rows are keyed
-by the items that missed (`slack:setup/func/SS`, `slack:output_setup/func/SS`, `slack:hold/*`,
-`electrical:slew/*`), so a miss of any other item fails the verdict.
-- The top is not signed off, and shift mode is not closed. At sign-off on the fifth pass: setup
-  -49.2 ps at SS at 35 endpoints (the spill arbiter's grant paths), output setup -146.8 ps at SS
-  at 6 `scan_out` ports (the slices' scan outputs), hold -14.8 ps at SS, -9.2 ps at TT and
-  -7.2 ps at FF (the ingress unit's capture flops into its payload rows), the same hold misses in
-  shift mode, and slew over the limit at 93 pins at SS (worst 0.48 ns, at repair wire buffers'
-  inputs). Later passes end each scan chain on a top flop (commit d6d4c03) and build one clock
-  tree over gates and free flops (commit 938bc95).
+by the items that missed, so a miss of any other item fails the verdict.
+- The top is not signed off. The tenth pass (flow of commit cc4ab76) is routed with no router
+  violation and its sign-off run gave SIGNOFF FAIL: 24 checks passed, among them equiv, rtl,
+  gatesim (24 of 24), bench, coverage, mutants, power, ir, sdc, constrained and exceptions;
+  setup and output setup are met at every corner; open are hold (-21.8 ps at FF, -4.8 ps at TT,
+  the ingress capture flops into the need rows, with the capture clock about 112 ps after the
+  launch at FF) and slew (43 pins at SS at repair wire buffers' inputs); failed are routing, drc
+  (the ECO stage's database had lost the router's patches), lvs and drc's gds/wires (13 M2 wire
+  ends that KLayout's DEF reader joins away), and clock slew at TT (127.4 ps at 11 pins against
+  60 ps, cause not read).
+- The ECO stage now writes its database in a session of its own that reads the routed database
+  again and applies the swap list by odb (flow/top/eco_apply.tcl), so the patches should stay.
+  Its first run on the tenth pass's routes stopped on an instance name whose brackets the
+  database escapes, which is fixed; no run of it has been read through to a final database, and
+  no sign-off run has read its result (runs/runs.rst "ECO stage database with the router's
+  patches").
+- Flat over the top and all slices (`make check-flat-timing`, tenth pass): func SS met (setup
+  0.0 ps, hold +1.1 ps); hold -22.4 ps at FF in func mode, -4.4 ps at SS and -29.0 ps at FF in
+  shift mode.
+- The clock tree: insertion 918.8 ps and skew 280.8 ps at SS flat over the top and all slices on
+  the tenth pass (fifth: 819.7 and 169.2 ps), against 595 and 100 ps. The slices' pins come about
+  545 ps after `clk` (the clock mux alone about 100 ps, the port's repeaters about 170 ps), and
+  the slice's own tree takes 276 ps against the plan's 220 ps. A trunk with the mux beside the
+  `clk` port and shorter gated branches in the slice are not started.
+- Four-state simulation of the tenth pass's final netlist fails: 8 of the 16 `scan_out` ports
+  stay unknown in functional mode after reset, since each chain ends on a top flop (commit
+  d6d4c03) and some of those have no reset.
 - The compactor's emission onto egress misses the statement of work's one entry a cycle: a fully
   touched block's 64 lanes take 79 cycles (0.81 lanes a cycle), alone and with every slice busy.
   The out link's four credits on its five-cycle loop allow four lanes in five cycles, and with
   more places the compactor, which grants a zero write only in a cycle without a read, would still
   take 67. The bench's credits run measures it and fails above 79 (signoff/pending,
   egress_lane_rate).
-- The ninth pass (commit 0c58c67): the eighth pass's flow, with the slices' clock latency before
-  the tree taken from the slice's view. It is routed in detail with no router violation and taken
-  through the ECO and finishing stages: setup 0.0 ps at SS, hold +17.9 ps at SS and -6.4 ps at FF
-  (a scan hop between spill links with 105 ps of clock skew), 67 pins over the slew limit (repair
-  wire buffers' inputs, worst 467.3 ps), by the flow's own reports. Its layout is not the design:
-  the clock tree stage's scan reorder moved a repair buffer's input that also fed functional
-  loads, so slice 4's `port_msg0[51]` is fed from a queue row of slice 0. A sign-off run started
-  on it and stopped before its end, with nothing recorded, failed equiv (1 of 1,144 items) and
-  every final-netlist gatesim run at slice 4. The reorder is fixed and checked by
-  `make check-logical-drivers` (commit b9028be); the pass is run again from the clock tree stage.
-- The eighth pass was routed in detail (0 router violations) and taken through the ECO stage:
-  setup -14.8 ps at SS at the AHB region clock gates' enables from the write data, which want a
-  register stage or a later gate clock; hold -0.9 ps at FF on an egress queue's row into another's
-  (a scan path); 56 repair wire buffers' inputs over the slew limit, worst 503.9 ps. No sign-off
-  run read it, and its build folder is gone.
-- Flat timing over the top and all slices (`make check-flat-timing`, fifth pass): setup
-  -143.7 ps at SS at `scan_out[6]`, hold -14.8 ps at SS and -7.2 ps at FF.
-- The clock tree: insertion 819.7 ps and skew 169.2 ps at SS flat over the top and all slices on
-  the fifth pass, against 595 and 100 ps. The slices' pins come about 545 ps after `clk` (the
-  clock mux alone about 100 ps, the port's repeaters about 170 ps), and the slice's own tree takes
-  276 ps against the plan's 220 ps. A trunk with the mux beside the `clk` port and shorter gated
-  branches in the slice are not started.
+- The ninth pass's layout is not the design: the clock tree stage's scan reorder moved a repair
+  buffer's input that also fed functional loads, so slice 4's `port_msg0[51]` was fed from a
+  queue row of slice 0 (equiv 1 of 1,144 items, gatesim failing at slice 4, in a sign-off run
+  stopped before its end). The reorder is fixed and checked by `make check-logical-drivers`
+  (commit b9028be), which passes on the tenth pass.
 - The ECO stage (`make top-eco`) swaps cells between their LVT, RVT and SLVT flavours alone, which
-  share outline and pins, so no wire is cut and no cell moves. An ECO that inserts cells is routed
-  again whole by the detailed router in a new session (runs, "Hold ECO in a new session on the
-  fifth pass (probe)").
-- The top's routing stage takes more than a session leaves: global route and repair about 30 to
-  40 minutes, detailed routing about 4 h 45 min on fourteen threads on these machines. A detailed
-  route must start at a session's beginning from a global route stage already in the build
-  folder, and its sign-off run falls to the session after. With an empty build folder the slice
-  comes first (`make slice-views`, about 2 h 25 min).
-- The global routes' slew and wire estimate is not calibrated against extraction (the eighth pass:
-  worst slew 364.7 ps at global route, 503.9 ps extracted).
+  share outline and pins, so no wire is cut and no cell moves; the hold phase may also make a
+  launching flip-flop slower, which it did not do on the tenth pass. An ECO that inserts cells is
+  routed again whole by the detailed router in a new session (runs, "Hold ECO in a new session on
+  the fifth pass (probe)").
+- The top's routing stage takes more than a session leaves: global route and repair about 40
+  minutes, detailed routing 3 h 40 min to 3 h 53 min on fourteen threads on these machines, and
+  the sign-off run about 68 minutes. A detailed route must start at a session's beginning from a
+  global route stage already in the build folder. With an empty build folder the slice comes
+  first (`make slice-views`, about 2 h 25 min).
+- The global routes' slew and wire estimate is not calibrated against extraction (the tenth pass:
+  3 pins over the slew limit at global route, 77 on the extracted routes before the ECO stage,
+  at repair wires such as a 149 um, 69.3 fF run driven by a BUFx4f).
 
 ## Using the repository
 
